@@ -125,13 +125,13 @@ gives +1 and (1,0) gives +3.
 96 or 128) are taken in stream order. Symbol k takes
 ``u[i] = D[m*k + i]`` for i = 0 to m-1, m being 4, 6 or 8.
 
-===========  ===============  ===========  ===============  ===========
-format       XI               XQ           YI               YQ
-===========  ===============  ===========  ===============  ===========
-DP-QPSK      PAM2(u0)         PAM2(u1)     PAM2(u2)         PAM2(u3)
-DP-8QAM      PAM4(u1, u0)     PAM2(u2)     PAM4(u4, u3)     PAM2(u5)
-DP-16QAM     PAM4(u1, u0)     PAM4(u3, u2) PAM4(u5, u4)     PAM4(u7, u6)
-===========  ===============  ===========  ===============  ===========
+===========  ===============  ===============  ===============  ===============
+format       XI               XQ               YI               YQ
+===========  ===============  ===============  ===============  ===============
+DP-QPSK      PAM2(u0)         PAM2(u1)         PAM2(u2)         PAM2(u3)
+DP-8QAM      PAM4(u1, u0)     PAM2(u2)         PAM4(u4, u3)     PAM2(u5)
+DP-16QAM     PAM4(u1, u0)     PAM4(u3, u2)     PAM4(u5, u4)     PAM4(u7, u6)
+===========  ===============  ===============  ===============  ===============
 
 *Pilot cycle.* 64 bits ``p[0..63]`` from the pilot sequence, symbol k being
 ``XI = PAM2(p[4k])``, ``XQ = PAM2(p[4k+1])``, ``YI = PAM2(p[4k+2])``,
@@ -213,7 +213,11 @@ line after its reset until it has seen it low. The APB side likewise ignores
 the acknowledge after its reset until it has seen it low.
 
 The partitions leave reset in the same cycle, since the top sends them a
-registered reset through the same number of registers.
+registered reset through the same number of registers. They enter it three
+cycles after the core domain does, so ``sym_valid`` falls within six cycles
+of ``rst_core_n`` falling, while ``lane_take`` falls at the first edge. The
+superframe controller's first ``sf_start`` comes four cycles after the core
+domain leaves reset.
 
 APB registers
 ~~~~~~~~~~~~~
@@ -223,27 +227,29 @@ completes with ``apb_pslverr`` and has no effect. Local registers complete in
 the first access cycle. Core-bound registers hold ``apb_pready`` low until the
 core domain answers, typically 8 to 12 APB cycles.
 
-========  ===============  ====  ======  =======================================
-address   name             kind  reset   fields
-========  ===============  ====  ======  =======================================
-``0x000`` ``ID``           RO    --      ``32'h5458_4601``
-``0x004`` ``CONFIG``       RO    --      [3:0] ``NUM_SC``
-``0x008`` ``CTRL``         core  --      write [0] = 1: arm; reads 0
-``0x00C`` ``STATUS``       core  --      read: [0] armed, [1] active set,
-                                         [2] underrun, [3] not ready,
-                                         [4] bad calendar, [5] bad data count;
-                                         write [2] = 1: clear every
-                                         partition's underrun flag
-``0x010`` ``SF_LEN``       RW    4228    [12:0] superframe length (shadow)
-``0x014`` ``SC_ENABLE``    RW    0       [NUM_SC-1:0] subcarrier enable (shadow)
-``0x018`` ``SLOT_MAP``     RW    ident.  [3s+2:3s] lane of subcarrier s (shadow);
-                                         reset value has lane s for subcarrier s
-``0x020`` ``CFG_ADDR``     RW    0       [6:0] partition register, [10:8] partition
-``0x024`` ``CFG_DATA``     core  --      read or write the partition register at
-                                         ``CFG_ADDR``; [27:0] data
-========  ===============  ====  ======  =======================================
+==========  ===============  ====  ======  =======================================
+address     name             kind  reset   fields
+==========  ===============  ====  ======  =======================================
+``0x000``   ``ID``           RO    --      ``32'h5458_4601``
+``0x004``   ``CONFIG``       RO    --      [3:0] ``NUM_SC``
+``0x008``   ``CTRL``         core  --      write [0] = 1: arm; reads 0
+``0x00C``   ``STATUS``       core  --      read: [0] armed, [1] active set,
+                                            [2] underrun, [3] not ready,
+                                            [4] bad calendar, [5] bad data count;
+                                            write [2] = 1: clear every
+                                            partition's underrun flag
+``0x010``   ``SF_LEN``       RW    4228    [12:0] superframe length (shadow)
+``0x014``   ``SC_ENABLE``    RW    0       [NUM_SC-1:0] subcarrier enable (shadow)
+``0x018``   ``SLOT_MAP``     RW    ident.  [3s+2:3s] lane of subcarrier s (shadow);
+                                            reset value has lane s for subcarrier s
+``0x020``   ``CFG_ADDR``     RW    0       [6:0] partition register, [10:8] partition
+``0x024``   ``CFG_DATA``     core  --      read or write the partition register at
+                                            ``CFG_ADDR``; [27:0] data
+==========  ===============  ====  ======  =======================================
 
-Writes to read-only registers complete with ``apb_pslverr``. Write data in
+Writes to read-only registers complete with ``apb_pslverr``. Errors that
+follow from the address alone (see ``CFG_DATA`` below) are answered by the
+APB side at once, without a core access. Write data in
 unused bits is ignored and reads return 0 there. A ``CTRL`` write with bit 0
 low completes with no effect. ``CFG_ADDR[6:0]`` increments by one after every
 ``CFG_DATA`` access that completes without error, wrapping at 127.
@@ -289,9 +295,10 @@ prepare the next change. An armed change survives an APB reset.
 At the next superframe start the superframe controller sends ``sf_swap`` with
 ``sf_start`` to every partition. In that cycle the top's active set index
 flips and the new ``SF_LEN`` governs the superframe that starts; the armed
-flag clears. The first marker of the new superframe leaves every partition
-``SF_LEAD`` + 2 cycles after the controller's superframe start, with the new
-format and enable. The old set's blocks drain under the old schedule and no
+flag clears. The controller's superframe start is the cycle in which its own
+``sf_start`` register is high; the partitions see it two cycles later, so the
+first marker of the new superframe leaves every partition ``SF_LEAD`` + 2
+cycles after it, with the new format and enable. The old set's blocks drain under the old schedule and no
 marker moves.
 
 Software must write the whole shadow of every enabled partition before each
@@ -307,20 +314,20 @@ case                                         outcome
 arm while armed                              refused with ``apb_pslverr``
 shadow write while armed                     refused with ``apb_pslverr``, no effect
 shadow write in the cycle of a swap          the core issues no shadow write while armed,
-                                             and a write issued after the swap reaches the
-                                             partitions with or after ``sf_swap``; inside a
-                                             partition a write in the same cycle as the swap
-                                             goes to the new shadow
+                                               and a write issued after the swap reaches the
+                                               partitions with or after ``sf_swap``; inside a
+                                               partition a write in the same cycle as the swap
+                                               goes to the new shadow
 calendar write during the check walk         the walk stops and the partition reports
-                                             not ready until ``CAL_LEN`` is written again
+                                               not ready until ``CAL_LEN`` is written again
 calendar read during the check walk          the read is served, the walk waits one cycle
 swap while the sequencer reads the calendar  the sequencer reads only the active macro; the
-                                             swap takes effect at the superframe start, when
-                                             the sequencer starts again at entry 0
+                                               swap takes effect at the superframe start, when
+                                               the sequencer starts again at entry 0
 take without ``lane_valid``                  zero word written, address advances, underrun
-                                             flag and ``irq`` set
+                                               flag and ``irq`` set
 APB access during a core reset               core-bound: ``apb_pslverr``, no effect; local:
-                                             served
+                                               served
 APB access during an APB reset               not accepted (``apb_pready`` low)
 first APB access after either reset          served normally
 underrun clear and a new underrun together   the flag stays set
@@ -343,7 +350,8 @@ port               width  dir  function
 ``rst_core_n``     1      in   synchronous reset from the top, active low
 ``in_data``        128    in   word returned for a take
 ``in_valid``       1      in   the lane held the word (``lane_valid``)
-``in_epoch``       1      in   set index of the take that this word answers
+``in_epoch``       1      in   set index of the take that this word answers,
+                               checked by an assertion only
 ``in_take``        1      out  request one word
 ``in_take_epoch``  1      out  set index of the block that the take fills
 ``sf_start``       1      in   superframe start, one cycle
@@ -374,16 +382,16 @@ Timing at the pins
 event at the pin in cycle t              result
 =======================================  ==========================================
 ``sf_start``                             ``sym_sf_start`` in cycle t + ``SF_LEAD``
-                                         if the subcarrier is enabled in that
-                                         superframe
+                                           if the subcarrier is enabled in that
+                                           superframe
 ``sf_swap`` with ``sf_start``            the superframe starting with this
-                                         ``sf_start`` uses the new active set
+                                           ``sf_start`` uses the new active set
 ``cfg_sel`` with ``cfg_write`` = 0       ``cfg_rdata`` in cycle t + 3, one cycle
 ``cfg_sel`` with ``cfg_write`` = 1       register written at the end of cycle t + 1;
-                                         its effect on ``status`` is seen by t + 6,
-                                         or after the check walk for ``CAL_LEN``
+                                           its effect on ``status`` is seen by t + 6,
+                                           or after the check walk for ``CAL_LEN``
 ``in_take`` = 1                          word expected on ``in_data`` in cycle
-                                         t + ``ROUND_TRIP``
+                                           t + ``ROUND_TRIP``
 ``rst_core_n`` = 0                       partition in reset from cycle t + 1
 =======================================  ==========================================
 
@@ -401,8 +409,8 @@ addresses return 0 and writes to them are ignored (the top refuses them).
 address       name            kind    reset  fields
 ============  ==============  ======  =====  ==========================================
 0x00 - 0x3F   ``CAL[n]``      shadow  --     [13] kind (0 data, 1 pilot),
-                                             [12:0] run length in cycles (1 to 8191),
-                                             [27:14] stored, unused
+                                               [12:0] run length in cycles (1 to 8191),
+                                               [27:14] stored, unused
 0x40          ``FORMAT``      shadow  0      [1:0] 0 DP-QPSK, 1 DP-8QAM, 2 DP-16QAM
 0x41          ``ENABLE``      shadow  0      [0] subcarrier enabled (set by the arm)
 0x42          ``PILOT_SEED``  shadow  0      [14:0] pilot sequence seed
@@ -410,11 +418,12 @@ address       name            kind    reset  fields
 0x44          ``CAL_LEN``     shadow  0      [6:0] calendar entries used (1 to 64)
 0x45          ``ROUND_TRIP``  RW      6      [3:0] take-to-word cycles (2 to 15)
 0x46          ``STATUS``      RO/W1C  0      [2:0] faults as on ``status``, before the
-                                             enable gate; [3] underrun, write 1 to clear
+                                               enable gate; [3] underrun, write 1 to clear
 0x47          ``CHECK``       RO      0      [12:0] calendar cycles, [25:13] data cycles,
-                                             from the last complete check walk
+                                               from the last complete check walk,
+                                               each held at 8191 when larger
 0x48          ``ACTIVE``      RO      0      [0] active set index, [1] active enable,
-                                             [3:2] active format
+                                               [3:2] active format
 ============  ==============  ======  =====  ==========================================
 
 The calendar entries live in the set's ``fakeram7_64x28`` macro; the other
@@ -439,6 +448,9 @@ bad calendar      ``AM_LEN`` + calendar cycles differs from ``SF_LEN``, an
                   ``FORMAT`` is 3
 bad data count    the data cycles are 0 or not a multiple of 512
 ================  ============================================================
+
+A ``CAL_LEN`` of 0 or above 64 starts no walk and gives "bad calendar". While
+"not ready" is set, the other two faults show the last complete walk.
 
 At every swap the set that becomes the shadow has its ``ENABLE`` cleared and
 its "``CAL_LEN`` written" flag cleared, so that a partition that is not

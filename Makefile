@@ -1,0 +1,11 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+.PHONY: all model bench ci signoff
+
+all: ci
+
+include model/model.mk
+include flow/flow.mk
+include flow/top.mk
+include ci.mk

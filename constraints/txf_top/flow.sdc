@@ -1,0 +1,15 @@
+source constraints/txf_top/func.sdc
+
+# scan_en and test_mode are freed so that placement and hold repair also see the shift paths
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Scan_en and test_mode change only between shift and capture at the 10 ns test clock,
+# so their paths across the strip get ten core cycles here.
+set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
+
+source constraints/txf_top/conditions.sdc
+source constraints/txf_top/clk_core.sdc
+source constraints/txf_top/clk_apb.sdc
+source constraints/txf_top/crossings.sdc

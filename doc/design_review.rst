@@ -1,0 +1,207 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+who had only the requirements and the plan. They worked concrete cases through
+it, recomputed its budgets and reported only faults that they could show with a
+failing case. Every finding was fixed in the plan before the RTL was written,
+and each is covered by a bench run or a flow run. The bench runs are named by
+their ``+test`` argument. A later change of the architecture is reviewed in the
+same way before it is made.
+
+Architecture review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Disabling a subcarrier gated its clock when the sequencer crossed the
+       boundary, about 134 cycles before the output did, so its last old
+       blocks never left and ``sym_valid`` stayed high. Gating at the output
+       side instead started a newly enabled subcarrier 134 cycles late, and a
+       gated data path with only synchronous resets could not be reset.
+     - The enable travels with the descriptor. The gate is open while either
+       enable or the reset is active, ``in_take`` follows the sequencer-side
+       enable and ``sym_valid`` the output-side one. A disabled data path is
+       held in synchronous reset and starts clear.
+     - ``enable_change``, the four-state reset simulation
+   * - R2
+     - high
+     - ``lane_valid`` low in one take cycle left 127 words in a 128-word
+       burst. The drain start is fixed, so a stale word was sent, and a write
+       address that counted arrivals shifted every later block by one word
+       without a flag.
+     - Takes are slots. A take without a valid writes a zero word, advances
+       the address and sets a sticky underrun flag and ``irq``. The write
+       address restarts at the first take of each block.
+     - ``underrun``
+   * - R3
+     - high
+     - Two subcarriers on one lane both asked for a 128-word burst in the same
+       cycles from a lane that delivers one word a cycle, so one bank was
+       short when its drain began. A lane fed at the average DP-QPSK rate of
+       about 62 bits a cycle needs 256 cycles to fill a bank, which puts the
+       latency near 265 cycles instead of 138.
+     - The encoder must deliver bursts of 128 words at the full lane rate in
+       every format. An arm that maps two enabled subcarriers to one lane is
+       refused.
+     - ``workload``, ``latency_qpsk`` and ``latency_8qam`` (latency in every
+       format), ``arm_refuse`` (shared lane)
+   * - R4
+     - medium
+     - After a swap the shadow holds the set from two changes back, so a
+       change that rewrote only the slot map brought back old calendars. A
+       calendar write between arm and swap installed an unchecked calendar,
+       and a write decoded as shadow in the cycle before the swap reached the
+       newly active single-port macro while the sequencer read it.
+     - The whole shadow of every enabled partition is rewritten before each
+       arm, ending with ``CAL_LEN``, or the arm is refused. Between arm and
+       swap, shadow writes and a second arm complete with ``apb_pslverr``. The
+       target macro is chosen in the same stage as the swap.
+     - ``arm_refuse`` (``CAL_LEN`` not rewritten after a swap),
+       ``arm_races``
+   * - R5
+     - medium
+     - With ``SF_LEN`` held only in the top, a calendar whose length did not
+       match ``SF_LEN`` still passed the check of its data count, and then
+       dropped descriptors or let the markers drift. The late change, with six
+       marker words and the top untouched, would break the default programme
+       in the same way.
+     - Each partition holds ``SF_LEN`` and reports whether ``AM_LEN`` plus its
+       calendar length equals it, and the arm is refused otherwise.
+       ``AM_LEN`` is one constant in the partition, and the default programme
+       after the late change has 126 pilot cycles.
+     - ``arm_refuse`` (mismatched calendar), and with the late change its
+       own bench run on the 126-pilot programme
+   * - R6
+     - medium
+     - With one reset synchronizer per domain, a 3 ns core reset was missed by
+       the APB side about half the time. The core cleared an acknowledge that
+       the APB side had not seen and ran the request again after the release,
+       and APB answered OKAY instead of ``apb_pslverr``.
+     - Four reset synchronizers. Each reset is released into its own domain
+       and into the other one, and the cross-domain resets are listed as
+       crossings.
+     - ``reset_core``, ``reset_apb``, the crossings check
+   * - R7
+     - medium
+     - A top tree balanced at the partition clock pins left the partition
+       registers about 85 ps late. Hold from the crossbar slice register to
+       ``in_data`` then failed by about 40 ps on some 170 inputs per
+       partition, and the longest ``in_take`` path lost setup time.
+     - Each partition clock pin is given the partition's measured insertion
+       delay as sink latency, and the rest is carried in the partition port
+       budgets.
+     - Partition placement timed with its port budgets, and flat timing
+       across both levels at SS and FF in both modes, not yet run
+   * - R8
+     - medium
+     - A transport register added late on the lane broadcast would lengthen
+       the round trip by two cycles while the partition kept its drain start,
+       so the first read came before the last write. The single-cycle reach
+       from lane 0 to slice 7 needed about 850 to 900 ps at SS with RVT,
+       which left no margin.
+     - The top has three stages from the start, with a lane station where a
+       lane passes the fourth partition from its entry and one more register
+       in the slice for near lanes, so every lane and subcarrier pair has the
+       same depth. The take path is built the same way. The round trip is a
+       partition register reset to the planned depth. Latency is 138 cycles.
+     - ``latency_qpsk``, ``latency_8qam``, ``workload``, and the top
+       placement timed at SS
+   * - R9
+     - medium
+     - The regfile's 210 signal pins lie along its 33.6 um edge, not a short
+       one, and the facing pairs as first drawn did not fit a 94 x 84 um
+       partition.
+     - The regfiles stand upright in two facing pairs, bank 0 mirrored and
+       bank 1 not, each pair at most 28.7 um wide around a channel of at most
+       12 um, with the rotate just south of them.
+     - Partition floorplan run, and the floorplan check script (orientation,
+       pin sides, keep-outs)
+   * - R10
+     - medium
+     - A partition fed along the full length of its M5 pins was analysed as
+       if its straps were ideal, while the top joins them only at via stacks,
+       so about 1.7% could fall between the levels. At about 2.9 W/mm2 with
+       bumps 50 um apart the top's own drop was about 2.9%, over its share.
+     - The partition's supply pins are the M5 shapes at via-stack rows at
+       most 20 um apart, with at least 300 stacks per rail. The limit is split
+       0.8% to the partition and 2.2% to the top, with bumps assumed on a
+       35 um pitch.
+     - The ir check at both levels, not yet run
+   * - R11
+     - low
+     - The count across the middle of the strip left out the read-back and
+       status wires of each partition and the second crossing of the eastern
+       scan chains. It is about 1,240 signals rather than 1,140.
+     - ``cfg_rdata`` and ``status`` are ORed along the band through one
+       register per partition (32 wires), which brings the count to about
+       1,150 of about 1,690 tracks.
+     - Top placement (crossing count), and the top's global-route congestion
+       at the middle of the strip
+
+Second review
+-------------
+
+The fixed plan was reviewed again in the same way. These cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 42 18
+
+   * - case
+     - failing case
+     - outcome
+     - covered by
+   * - 1
+     - A subcarrier that stays off across two changes keeps the shadow
+       ``ENABLE`` of the change before, and a later swap switches it on.
+     - Fixed. At every swap the set that becomes the shadow has its
+       ``ENABLE`` and its "``CAL_LEN`` written" flag cleared, and the arm
+       writes each partition's shadow ``ENABLE`` from the top's
+       ``SC_ENABLE``, so one register decides.
+     - ``enable_change``
+   * - 2
+     - The OR of the partitions' status bits cannot show that every enabled
+       partition is ready, because one ready partition hides another that is
+       not.
+     - Fixed. Partitions report faults, active high, forced to 0 while the
+       shadow ``ENABLE`` is 0, so the OR shows a fault in any enabled
+       partition.
+     - ``arm_refuse``
+   * - 3
+     - A reset carried in from the other domain asserts asynchronously into
+       running logic that has only synchronous resets.
+     - Fixed. Each cross-domain reset passes a ``txf_sync`` on the receiving
+       clock after its reset synchronizer.
+     - The crossings check, ``reset_apb``, ``reset_core``
+   * - 4
+     - The 450 ps output delay of the symbols leaves too little of the cycle
+       once the clock tree's insertion delay is counted.
+     - Port budgets count from the mean clock arrival at the registers, and
+       the chip's tree is balanced to the block's registers, so the insertion
+       delay does not consume the 450 ps. The specification sets an insertion
+       budget at SS (see Specification, Clock tree).
+     - The top's timing after clock tree synthesis, not yet built
+   * - 5
+     - After a short core reset the bridge executes a write that APB has
+       already reported as failed.
+     - Fixed. After its reset the core side ignores the request until it has
+       seen it low.
+     - ``reset_core``
+   * - 6
+     - The fate of an armed change is undefined when only the APB domain is
+       reset.
+     - Fixed. The settings are copied into the core domain when the arm is
+       accepted, and the armed flag and the write lock live there, so an
+       armed change survives an APB reset and takes effect at the next
+       superframe.
+     - ``reset_apb``

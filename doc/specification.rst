@@ -1,0 +1,710 @@
+Specification
+=============
+
+Blackwater-TXF is the line-side transmit framer and FEC interleaver of the
+coherent DSP. It takes OTUCn-M frames with FEC parity already attached on eight
+128-bit lanes from the encoder and turns them into symbols for the transmit
+DSP. Each active subcarrier emits 16 dual-polarization symbols per cycle of the
+1.0 GHz core clock, as 256 bits of 4-bit I/Q levels, which is 128 Gb/s at
+DP-16QAM. The modulation (DP-QPSK, DP-8QAM or DP-16QAM) and the slot count M
+are changed over APB. A change is armed ahead of time and takes effect in all
+subcarriers on the same superframe boundary, without a gap in the symbol stream
+and without moving a marker.
+
+The block is built on ASAP7 at two levels. The subcarrier partition ``txf_sc``
+is hardened once and placed ``NUM_SC`` times in a row. The top level
+``txf_top`` holds the lane registers and the crossbar in a band above the
+partitions, and the superframe controller, the APB register file and the reset
+synchronizers in a block at the west end. ``NUM_SC`` is planned at 8 and may be
+lowered to 6 or 7 after the first synthesis, with the capacity following at 128
+Gb/s per subcarrier. Figures in this document are for 8.
+
+Ports, registers and the cycle contracts at the pins of both levels are
+specified in Interface and are not repeated here.
+
+Units
+-----
+
+A word enters on lane l, is registered under the lane's pins and is broadcast
+along the band. The crossbar slice of the subcarrier that asked for it selects
+it and registers it above the partition. Inside the partition the interleaver
+writes it into the filling bank, reads the draining bank in permuted order and
+rotates each word. The gearbox cuts the word stream into 64, 96 or 128 bits per
+cycle, the mapper turns them into levels, and the marker inserter replaces
+whole cycles with pilot or marker symbols before the output register. The south
+band carries the symbols to the die edge.
+
+=====  ==========================  =======================  ==================================================
+level  unit                        module                   function
+=====  ==========================  =======================  ==================================================
+top    lane input register         ``txf_lane_in``          registers each lane's word and valid under its
+                                                            pins, and drives ``lane_take``
+top    lane station                ``txf_lane_station``     registers a lane's broadcast and far take
+                                                            requests where it passes the fourth partition
+                                                            from its entry
+top    crossbar slice              ``txf_xbar_slice``       holds the subcarrier's lane for both sets,
+                                                            requests words and registers them above the
+                                                            partition
+top    transport register          ``txf_broadcast_stage``  one stage of the signals that all partitions
+                                                            see in the same cycle
+top    read-back register          ``txf_readback_stage``   one stage of the OR chain of ``cfg_rdata`` and
+                                                            ``status``
+top    superframe controller       ``txf_sf_ctrl``          counts ``SF_LEN``, sends ``sf_start`` and
+                                                            ``sf_swap``, runs the arm sequence
+top    APB register file           ``txf_apb_regs``         APB-domain registers and transfer control
+top    configuration bridge        ``txf_cfg_bridge``       four-phase handshake into the core domain
+top    reset and signal            ``txf_reset_sync``,      the clock-domain crossings of the design
+       synchronizers               ``txf_sync``
+sc     interleaver                 ``txf_interleaver``      fill scheduler, two ping-pong banks, read address,
+                                                            read-data register and 128-bit rotate
+sc     gearbox                     ``txf_gearbox``          packs 64, 96 or 128 bits per data cycle
+sc     Gray mapper                 ``txf_mapper``           maps each symbol to four 4-bit levels
+sc     pilot and marker insertion  ``txf_marker_insert``    pilot sequence, marker words, output register
+sc     parameter sets              ``txf_param_set``        active and shadow sets, calendar sequencer,
+                                                            descriptor delay line, check walk, status
+sc     clock gate                  ``txf_clock_gate``       gates the data-path clock of a disabled partition
+sc     memory wrappers             ``txf_ram_128x64``,      the macros, with simulation models written
+                                                            for the project
+                                   ``txf_ram_64x28``
+=====  ==========================  =======================  ==================================================
+
+Pipeline
+--------
+
+Top level
+~~~~~~~~~
+
+Take requests and words run through the top on paths of equal depth for every
+lane and subcarrier pair. Lane l enters above partition l. A lane that enters
+within three partitions of a subcarrier is a near lane for it, and the slice
+registers its broadcast once in the equalizing register. A far lane is
+registered by the lane station above partition l+4 or l-4 and reaches the slice
+in the next cycle. Both routes have the same number of registers. Cycles are
+counted from ``in_take`` at the partition pin (cycle t).
+
+=====  =============================================  ====================  ============
+cycle  register (RTL name)                            module                bits x count
+=====  =============================================  ====================  ============
+t      take register of the partition (``in_take``,   ``txf_sc``            2 x 8
+       ``in_take_epoch``)
+t+1    first slice request register, the one-hot      ``txf_xbar_slice``    8 x 8
+       lane request decoded from the slot map of the
+       take's set (``request_1``)
+t+2    second slice request register for near lanes   ``txf_xbar_slice``,   8 x 8,
+       (``request_2``), or the station take register  ``txf_lane_station``  1 x 8
+       for far lanes (``take``)
+t+3    ``lane_take`` port register, the OR of the     ``txf_lane_in``       1 x 8
+       requests for the lane. The word is accepted
+       at the port in this cycle.
+t+4    lane input register (``word``, ``valid``)      ``txf_lane_in``       129 x 8
+t+5    equalizing register after the near-lane        ``txf_xbar_slice``,   129 x 8,
+       select (``equal_word``), or the lane station   ``txf_lane_station``  129 x 8
+       for far lanes (``word``, ``valid``)
+t+6    slice register after the near or far select,   ``txf_xbar_slice``    130 x 8
+       driving ``in_data``, ``in_valid`` and
+       ``in_epoch`` at the partition pin
+=====  =============================================  ====================  ============
+
+The slice carries the request along (``request_3``, ``request_4`` and
+``far_5``) to pick the source in cycles t+5 and t+6, and carries the set index
+for five cycles so that it returns with the word on ``in_epoch``. Each slice
+holds 45 flops of request tracking and 6 of slot map besides the data
+registers. A take whose word comes without ``lane_valid`` returns a zero word
+with ``in_valid`` low.
+
+The round trip from ``in_take`` to the word at the partition pin is therefore 6
+cycles, which is the reset value of the ``ROUND_TRIP`` register in the
+partition. The register exists so that a change of depth in the top before RTL
+freeze needs no change to the hardened partition.
+
+Signals that all partitions must see in the same cycle pass the same number of
+registers on the way to each partition. The source register is in
+``txf_sf_ctrl``, one ``txf_broadcast_stage`` stands at the middle of the strip,
+and one stands above each partition and drives its pins. This holds for
+``sf_start``, ``sf_swap``, the partition reset, the slot-map write and the
+configuration bus (``cfg_sel``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``), 48
+bits at the middle and 41 above each partition. The slot maps are written into
+the slices over this bus. Read-back goes the other way through an OR chain, one
+``txf_readback_stage`` above each partition, so that ``cfg_rdata`` and
+``status`` of all partitions share 32 wires along the band. A partition read is
+answered 3 cycles after it reaches the pins, and the bridge collects the chain
+over a fixed window of ``NUM_SC`` + 8 cycles, which covers the 3 cycles out,
+the 3 in the partition and up to ``NUM_SC`` chain registers back.
+
+Partition
+~~~~~~~~~
+
+The partition registers each input next to its pin and drives each output from
+a register next to its pin. A word on ``in_data`` in cycle w is in the input
+register (``in_data_q``, 130 bits with valid and set index) in cycle w+1 and is
+written into the filling bank at the end of that cycle. The write is qualified
+by ``in_take`` delayed by ``ROUND_TRIP``. The read side is counted from the
+output cycle c in which ``sym_data`` carries the symbols.
+
+============  ==============================================  =====================  ========
+cycle         register (RTL name)                             module                 bits
+============  ==============================================  =====================  ========
+c-162         head of the calendar sequencer, the descriptor  ``txf_param_set``,     6
+              of output cycle c (``head_*``). The fill        ``txf_interleaver``
+              scheduler computes its pop (``head_pop``).
+c-161 to c-1  descriptor delay line (``line_*``), 161         ``txf_param_set``      161 x 7
+              stages of enable, first cycle, pilot,
+              marker, pop and format
+c-6           read address register (``read_address``, the    ``txf_interleaver``    16
+              bit-reversed pop index), bank select and
+              rotate amount, issued from the tap at c-7
+c-5           macro read data (``rdata_out``)                 ``txf_ram_128x64``     4 x 64
+c-4           read-data register after the bank select        ``txf_interleaver``    135
+              (``data``, ``data_rotate``)
+c-3           rotate register (``word``)                      ``txf_interleaver``    128
+c-2           gearbox output register (``payload``), with     ``txf_gearbox``        128 + 98
+              the residue and level
+c-1           mapper register (``levels``)                    ``txf_mapper``         256
+c             output register with data, pilot or marker      ``txf_marker_insert``  258
+              levels (``sym_data``, ``sym_valid``,
+              ``sym_sf_start``)
+============  ==============================================  =====================  ========
+
+``sf_start`` at the pin in cycle t is registered in t+1, and the sequencer
+issues the descriptor of the first marker cycle in t+2. The descriptor delay
+line adds 161 stages and the output register one more, and the marker leaves
+the output register in cycle t+164, which is ``SF_LEAD``. A configuration
+access at the pin in cycle t is registered in t+1, reads the macro or a
+register in t+2 and drives ``cfg_rdata`` in t+3.
+
+Superframe and calendar
+-----------------------
+
+A superframe is ``SF_LEN`` output cycles. Its first ``AM_LEN`` cycles carry the
+alignment marker, and the calendar of the active set gives each following cycle
+as data or pilot, in runs of up to 8,191 cycles, with at most 64 runs. A data
+cycle carries n = 64, 96 or 128 payload bits.
+
+The data cycles of one superframe must hold a whole number of 16,384-bit
+interleaver blocks in all three formats. A format change at a superframe
+boundary then never splits a block. With D data cycles, D x 96 must be a
+multiple of 2^14. Because 96 = 3 x 2^5, D must be a multiple of 2^9 = 512, and
+D x 64 and D x 128 are then multiples as well. The shortest superframe that an
+arm accepts is ``SF_LEN_MIN`` = 516, four marker cycles and 512 data cycles.
+
+The default programme is ``SF_LEN`` = 4,228 with 4 marker, 128 pilot and 4,096
+data cycles, a superframe of 4.228 us.
+
+========  ========  ==========  ==========  ===========  ===========
+format    bits per  bits per    blocks per  data cycles  cycles with
+          symbol    data cycle  superframe  per block    a take
+========  ========  ==========  ==========  ===========  ===========
+DP-QPSK   4         64          16          256          48.4%
+DP-8QAM   6         96          24          170 2/3      72.7%
+DP-16QAM  8         128         32          128          96.9%
+========  ========  ==========  ==========  ===========  ===========
+
+The last column is the share of cycles in which the subcarrier's lane must
+deliver a word, 128 words per block over 4,228 cycles.
+
+Fill scheduler
+--------------
+
+The gearbox keeps a residue of up to three 32-bit units. Its level l (0 to 3)
+counts the units held, and a data cycle needs b = 2, 3 or 4 units for DP-QPSK,
+DP-8QAM or DP-16QAM. On a data cycle the gearbox pops a 128-bit word when l <
+b, emits b units and keeps the rest. The new level is l + 4 x pop - b. A pop
+happens only when l <= b - 1, which leaves at most 3 units, and without a pop l
+>= b, so the level stays within 0 to 3 in all formats. Pilot and marker cycles
+leave it unchanged. Since a superframe holds whole blocks, the level is 0 at
+each superframe boundary.
+
+A popped word always contributes its first bits to the cycle of its pop. The
+first symbol that carries bit 0 of a block is therefore emitted in the cycle of
+the block's first pop, whatever the format.
+
+The fill scheduler in the interleaver evaluates the same recurrence on each
+descriptor as the sequencer issues it, ``L_LEAD`` = 162 cycles ahead of the
+output register. Its pop flag joins the descriptor in the delay line, and the
+read side acts on the delayed flag. An assertion checks that the gearbox pops
+in the cycles that the scheduler predicted. The level update is a 2-bit loop
+that closes in one cycle.
+
+Takes are issued just in time. When the scheduler sees the first pop of a block
+for output cycle P, it raises ``in_take`` for 128 consecutive cycles from P -
+``TAKE_LEAD`` - ``ROUND_TRIP`` (see Interface, Take contract). ``TAKE_LEAD`` =
+135 is the depth inside the partition from the pin to the output, 1 + 128 + 2 +
+4 cycles as in the latency table below. The burst is started by a countdown of
+``L_LEAD`` - ``TAKE_LEAD`` - 1 - ``ROUND_TRIP`` = 26 - ``ROUND_TRIP`` cycles,
+which is 11 at the largest ``ROUND_TRIP`` of 15, and all legal values are
+served.
+
+A block holds 128 pops and a word is popped at most once a cycle, so the first
+pops of two blocks are at least 128 cycles apart and the bursts of one
+partition never overlap. The banks alternate from block to block. The first
+word of block k+2 is written at least one cycle after the last read of block k
+from the same bank, which is the closest that the two meet, at DP-16QAM with no
+pilot cycle between the blocks.
+
+Hitless change
+--------------
+
+Software writes the whole shadow set of every enabled partition, ending with
+``CAL_LEN``, and then arms the change (see Interface, Arm). The arm copies the
+settings into the core domain, writes ``SF_LEN`` and each partition's shadow
+``ENABLE``, waits 64 cycles and checks the partitions' faults. The last of
+these writes reaches the partition pins 3 cycles after the controller issues
+it, its effect is on ``status`` 6 cycles later, and the OR chain and the
+controller's status register add at most 9 registers. The faults have therefore
+settled about 20 cycles into the wait. The check walk started by the final
+``CAL_LEN`` write reads 64 entries at most and ends about 70 cycles after the
+write reaches the partition. An arm issued after that write has completed
+reaches its check at least 64 cycles plus an APB round trip later and finds the
+walk ended.
+
+At the next superframe start the controller sends ``sf_swap`` with
+``sf_start``. Both pass registers of equal depth, and all partitions swap in
+the same cycle. The sequencer of each partition begins the new superframe at
+entry 0 of the new active calendar. The descriptors already in the delay line
+belong to the old superframe and carry its format, cycle kind and enable. The
+output side therefore finishes the old superframe under the old schedule while
+the interleaver fills the first blocks of the new one. The new ``SF_LEN``
+governs the superframe that begins with the swap, and no marker moves.
+
+The last old block can still be in flight through the top when the first new
+block is requested. At the partition pins the last take of the old superframe
+comes at least 142 cycles before the new superframe reaches the output, and the
+first take of the new one at most 137 cycles before it, because a block needs
+128 cycles of pops and the new superframe begins with ``AM_LEN`` marker cycles.
+The two bursts are thus separated by at least 4 idle cycles, which is less than
+the 6-cycle round trip. Each take therefore carries the set index of the block
+that it fills (``in_take_epoch``) and each word returns with it (``in_epoch``).
+Because all partitions swap together, the same separation holds at each lane,
+and a slot map that is one to one within each set never puts two bursts on a
+lane in the same cycle.
+
+Each crossbar slice keeps its lane for both sets, and the arm writes the idle
+set over the configuration bus at its check step. That step comes at least 64
+cycles after the last swap, while the old set's last take has left the slices
+about 30 cycles after the swap.
+
+The enable travels with the descriptor. ``in_take`` follows the enable at the
+sequencer side and ``sym_valid`` the enable at the output side. A subcarrier
+that is switched on starts taking words for the first block of the new
+superframe and starts emitting with its first marker cycle. A subcarrier that
+is switched off finishes its last old blocks and stops after the last old
+cycle. Its data-path clock is gated four cycles after both enables are low, and
+the data path is held in synchronous reset while it is off. It therefore starts
+clear when it is switched on again.
+
+At every swap the set that becomes the shadow has its ``ENABLE`` and its
+"``CAL_LEN`` written" flag cleared. A partition that is not rewritten for the
+next change therefore stays off and reports no fault, and the arm alone sets
+each shadow ``ENABLE`` from ``SC_ENABLE``.
+
+Latency
+-------
+
+Latency is counted from the cycle A in which the first word of a block is
+accepted at a lane to the cycle in which the first symbol carrying its bit 0 is
+on ``sym_data``.
+
+===========================================================  ======  =========
+part                                                         cycles  reached in
+===========================================================  ======  =========
+lane input register, lane station or equalizing register,    3       A+3
+crossbar slice register (word on ``in_data``)
+partition input register                                     1       A+4
+bank fill, 127 further words, then the read address of       128     A+132
+word 0
+macro read and read-data register                            2       A+134
+rotate, gearbox, mapper and output register                  4       A+138
+total                                                        138
+===========================================================  ======  =========
+
+The limit is 142 cycles, which leaves 4 cycles for stages added later. The
+port-to-partition part is 3 of the 5 cycles allowed. The burst always arrives
+at the full lane rate and the drain starts a fixed time after the last write,
+so the format changes only the pace of the drain after the first pop. Since the
+first pop is the cycle that emits bit 0, the latency is the same in all three
+formats. It does not depend on ``ROUND_TRIP`` either, as long as the register
+holds the real round trip of the top, because the take moves earlier by the
+same amount.
+
+Memories
+--------
+
+=================================  ======================  ====  =====  ===========  ===============
+use                                macro                   per   total  size (um)    area per
+                                                           sc                        partition (um2)
+=================================  ======================  ====  =====  ===========  ===============
+interleaver banks 0 and 1,         ``fakeregfile_128x64``  4     32     8.36 x 33.6  1,123.6
+bits 127:64 and 63:0
+active and shadow calendar         ``fakeram7_64x28``      2     16     14.63 x 6.0  175.6
+=================================  ======================  ====  =====  ===========  ===============
+
+Each macro sits behind a wrapper (``txf_ram_128x64``, ``txf_ram_64x28``) with a
+simulation model written for the project, because the kit's model of the
+regfile has other ports and the 64x28 has none. The regfile has separate read
+and write clocks, both on the gated clock of the partition. Its 210 signal pins
+lie on one 33.6 um edge on M4 at a pitch of 0.144 um, and the 64x28 has its
+pins on its 6.0 um edge. Both macros have a typical view only, and their timing
+is therefore an estimate with twice the usual derate. Read data comes 218 ps
+after the clock in that view and is registered before the rotate. Inputs need
+50 ps of hold, which takes several hold buffers on each input pin.
+
+The two calendar macros swap roles at ``sf_swap`` and are never copied. The
+sequencer reads only the active macro, and the configuration bus and the check
+walk reach only the shadow one. The macro that a configuration access addresses
+is chosen in the same pipeline stage as the swap, so a write in the cycle of a
+swap goes to the new shadow.
+
+Clocks, resets and modes
+------------------------
+
+=================  =============  ===============================  ===============================
+clock (SDC name)   port           period                           domain
+=================  =============  ===============================  ===============================
+``clk_core``       ``clk_core``   1.0 ns (func), 10 ns (shift)     the data path at both levels
+``clk_apb``        ``apb_pclk``   10 ns, asynchronous to           ``txf_apb_regs`` and the APB
+                                  ``clk_core``                     side of ``txf_cfg_bridge``
+=================  =============  ===============================  ===============================
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
+variation on cells and nets, 10% on the macros, and a clock uncertainty of 30
+ps for setup and 8 ps for hold.
+
+The two domains meet only in the bridge and in the reset synchronizers. The
+bridge passes a four-phase request and acknowledge through two-stage
+``txf_sync`` synchronizers and holds its request data stable while the request
+is high. Each reset has two ``txf_reset_sync`` synchronizers, one in its domain
+and one in the other. A reset carried into the other domain then passes a
+``txf_sync`` on the receiving clock and thus asserts and releases synchronously
+there, and a reset pulse of any width is seen by both domains. The effect of
+each reset alone is specified in Interface, Clocks and resets.
+
+Only the reset synchronizers have flops with an asynchronous clear, because no
+ASAP7 scan flop has one. The released core reset is sent to the partitions
+through registers of equal depth, and all of them leave reset in the same
+cycle.
+
+=========  ===========  =============  ==================================
+mode       ``scan_en``  ``test_mode``  clocks
+=========  ===========  =============  ==================================
+``func``   0            0              ``clk_core`` 1.0 ns, ``clk_apb`` 10 ns
+``shift``  1            1              both 10 ns
+=========  ===========  =============  ==================================
+
+Each partition has one ``txf_clock_gate`` (``ICGx1_ASAP7_75t_R`` with ``SE`` on
+``test_mode``) on its data path: interleaver with the fill scheduler, gearbox,
+mapper and marker inserter. The parameter sets, the sequencer and the delay
+line stay on the free-running clock so that a swap can enable the partition.
+The rule that opens the gate is given in Interface, Enable and clock gating.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters at the west end and runs along the north band to the middle
+of the strip. From there a balanced one-dimensional tree of 2, 4 and 8 taps
+feeds the clock pin of each partition at the middle of its north edge and the
+band registers beside it. The top's tree is balanced at the registers, not at
+the partition pins. Each partition clock pin is given the partition's measured
+insertion delay as sink latency, and what remains between the levels is carried
+in the partition port budgets and checked by flat timing.
+
+The insertion budget at SS is 400 ps from the ``clk_core`` port to the
+partition clock pins and the band registers, and 200 ps from a partition's
+clock pin to its registers and macro clock pins, 600 ps in all. The path at the
+top is about 420 um from the west end to the middle and 370 um from the middle
+to the farthest partition tap. With LVT clock buffers at intervals of about 100
+um, each segment takes about 45 ps at SS, about 360 ps in all. The tree in a
+partition has its clock gate and three or four buffer levels over at most 131
+um. The budget is bounded by on-chip variation. A path whose launch and capture
+clocks part at the root loses 5% of the unshared insertion on each side, 60 ps
+at 600 ps. The worst such path is the 400 um hop from the west block to the
+middle of the strip, which needs about 400 ps with the derate included. The
+chip balances its tree to the block's registers and supplies the insertion
+delay ahead of the block. The insertion delay therefore does not consume the
+port budgets.
+
+Cells and area
+--------------
+
+=====================================  ============  ========
+item                                   planned       measured
+=====================================  ============  ========
+cells per partition                    22,000
+cells at the top, partitions excluded  18,000
+cells as placed, all levels            194,000
+SRAM macros                            48
+SLVT share of cells                    at most 28%
+partition outline                      94 x 84 um
+partition utilization                  53%
+die                                    844 x 102 um
+=====================================  ============  ========
+
+The cell counts are estimates. The locked size limits plan 44,000 cells for the
+partition and 36,000 for the top, twice the estimates, and the sign-off size
+check allows 1.5 times those.
+
+The partition outline follows from the cell estimate. At an average of about
+0.13 um2 a cell (one scan flop of 0.36 um2 to about seven logic cells of 0.1
+um2), 22,000 cells cover about 2,860 um2. The macros add 1,299 um2. At 53%
+utilization, counted with the macros, the partition needs (2,860 + 1,299) /
+0.53 = 7,850 um2, which at the fixed height of 84 um gives a width of 93.4 um,
+rounded up to 94 um. The macros take 16.5% of the 7,896 um2 outline. The flow
+derives the width in the same way from the cell area after the scan swap, so
+the outline, the die and the channel positions follow the measured count. The
+regfile pairs set a floor of 58 um plus the keep-outs.
+
+Floorplan
+---------
+
+Strip
+~~~~~
+
+The die is a strip about 844 um by 102 um, about eight times as long as it is
+high. Its height is set by the encoder to the north and the DSP to the south.
+Data enters on the north edge and leaves on the south edge. APB, clocks, resets
+and scan use the west end.
+
+===================  ==============  ===========  ===========================================
+region               width (um)      height (um)  contents
+===================  ==============  ===========  ===========================================
+west block           20              84           ``txf_apb_regs``, ``txf_cfg_bridge``,
+                                                  ``txf_sf_ctrl``, reset synchronizers, clock
+                                                  entry, all west-edge ports
+partitions           8 x 94          84           ``txf_sc`` 0 to 7, from west to east
+channels             7 x 10          84           repeaters
+north band           whole length    12           lane input registers, lane stations,
+                                                  crossbar slices, transport and OR chain
+south band           whole length    4            output buffers
+core                 842             100
+die                  844             102          a margin of about 1 um on each side
+===================  ==============  ===========  ===========================================
+
+The pins of lane l stand above partition l in the encoder's lane order, lane 0
+at the west end, and its input register lies in the band below them. Each
+subcarrier's crossbar slice lies directly above its partition's ``in_data``
+pins, and the symbol ports of each subcarrier are below its partition in symbol
+order. The lane broadcast runs on M6 over the partitions and on M2 to M6 inside
+the band, with LVT repeaters in the channels and the band. The channels are
+plain, at most 12 um wide as required, and 10 um leaves room for the repeaters
+of the signals that cross them, about 1,150 at the middle of the strip.
+
+The longest wire that must be crossed in one cycle is the broadcast from a lane
+input register to the station four partitions away, 4 x 104 = 416 um. With LVT
+repeaters at 100 um intervals and about 55 ps each at SS it takes about 230 ps,
+which with clock-to-Q, setup, uncertainty and derate leaves about 600 ps of the
+cycle.
+
+Partition
+~~~~~~~~~
+
+Data flows from north to south. The four regfiles stand upright (33.6 um tall)
+against the north edge in two pairs, bits 63:0 to the west and bits 127:64 to
+the east, centred on the partition. In each pair bank 0 is mirrored (pins east)
+and bank 1 is not (pins west), and the two face one logic channel that holds
+the write data, the bank select and the read-data register of that half. The
+channel is at most 12 um wide (11.9 um in the flow), so a pair is at most 2 x
+8.36 + 12 = 28.7 um wide and both pairs take at most 58 um of the north edge.
+M1 to M4 are blocked over the macros, so the read data leaves each channel at
+its south end, and the rotate sits just south of the pairs. Each macro has a
+keep-out ring of 1 um.
+
+The two calendar macros are stacked at the centre of the partition, pins west
+toward the sequencer. The gearbox, mapper and marker inserter fill the south
+half. Spare cells are placed beside the marker inserter and the interleaver's
+read-address logic, where the late change will land.
+
+=====  =====================  ========================================================  =====
+edge   place                  pins                                                      count
+=====  =====================  ========================================================  =====
+north  over the low channel   ``in_data[63:0]``, ``in_valid``, ``in_epoch``,            68
+                              ``in_take``, ``in_take_epoch``
+north  over the high channel  ``in_data[127:64]``                                       64
+north  west of the pairs      ``cfg_sel``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``   37
+north  east of the pairs      ``cfg_rdata``, ``status``, ``sf_start``, ``sf_swap``,     41
+                              ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+                              ``scan_out``
+north  middle                 ``clk_core``                                              1
+south  whole edge, in order   ``sym_data[127:0]``, ``sym_valid``, ``sym_sf_start``,     258
+                              ``sym_data[255:128]``
+=====  =====================  ========================================================  =====
+
+The partition uses M1 to M5. Its pins are on M3, at least two tracks (0.072 um)
+apart. The 68 pins over the low channel get about 0.16 um each, and the 258
+south pins would fit in 19 um of the edge.
+
+Routing tracks across the strip
+-------------------------------
+
+Partitions own M5 and below, so M6 is the top's only east-west layer over them,
+and the count across the middle of the strip is the first routing figure to
+check. Each lane crosses the middle once, eastward for lanes 0 to 3 and
+westward for lanes 4 to 7.
+
+======================================================================  =====
+signals crossing the middle                                             wires
+======================================================================  =====
+lane data                                                               1,024
+lane valid                                                              8
+take requests of near slices and of the stations                        20
+shared configuration (``cfg_write``, ``cfg_addr``, ``cfg_wdata``) and   37
+the slot-map write
+configuration selects                                                   8
+read-back OR chain (``cfg_rdata``, ``status``)                          32
+scan chains of the eastern partitions, both directions                  16
+``sf_start``, ``sf_swap``, partition reset, ``scan_en``, ``test_mode``  5
+clock                                                                   1
+total                                                                   1,151
+======================================================================  =====
+
+==================================================================  ======
+horizontal tracks at the middle                                     tracks
+==================================================================  ======
+M6 over a partition, 84 / 0.064                                     1,312
+less about 2 for each via-stack row, 7 to 10 rows                   -14 to -20
+north band, 12 x (1/0.036 + 1/0.048 + 1/0.064) = 771, half free      385
+of cell pins
+total                                                               about 1,680
+==================================================================  ======
+
+The crossing uses 1,151 of about 1,680 tracks, or 68%. The set index of a take
+stays in its slice, and a far request crosses only between a station and its
+lane register. Had ``cfg_rdata`` and ``status`` been wired back from each
+partition, the count would be about 1,240.
+
+Power grid
+----------
+
+======  ======================================================================
+layer   use
+======  ======================================================================
+M1, M2  cell rails, in partitions and at the top
+M5      partition straps, 0.12 um wide, over the whole partition with the
+        macros included (their supply pins are on M4), one pair every 2.16 um,
+        and the top's straps over the band and the west block
+M6      via landings only, in the via-stack rows
+M7      top straps over the M5 straps of each partition
+M8, M9  power mesh of the top, fed from bumps on M9
+======  ======================================================================
+
+The M7 straps of the top join the M5 straps of a partition only through via
+stacks in rows at most 20 um apart, so the M6 tracks between the rows stay free
+for signals. The partition's supply pins are the M5 shapes at those rows and
+nothing else, so that the drop analysis of the partition counts the M5 straps
+between rows. The bumps are assumed on a 35 um pitch over the die, about 24
+columns by 3 rows, half of them for each rail.
+
+Static IR drop is limited to 3% per rail, and the drops of the two levels add,
+so the limit is split between them.
+
+===========  =====  ===============  ===============================================
+level        share  at 0.7 V (TT)    path
+===========  =====  ===============  ===============================================
+partition    0.8%   5.6 mV           M5 straps from the nearest row, M2 and M1 rails
+top          2.2%   15.4 mV          bumps, M9, M8, M7 straps and the via stacks
+total        3.0%   21.0 mV
+===========  =====  ===============  ===============================================
+
+The power of a partition is estimated at about 22 mW, 14 mW of macros (four
+regfiles at 3 mW and two calendar macros at 1 mW) and about 8 mW of logic,
+mostly clock, which is about 31 mA per rail. A via stack from M5 to M7 has one
+V5 and one V6 cut, about 20 ohm. At least 300 stacks per rail per partition
+keep the drop across the stacks near 2 mV, about 0.3%, which leaves most of the
+top's share to the mesh. A partition of width W has W / 2.16 straps of each
+rail, so the rows are at most 20 um apart and at least 300 / (W / 2.16) in
+number. A 94 um partition needs seven rows of 43 stacks, and a narrower one
+needs more rows. The architecture review (R10) estimated the drop of the top at
+about 2.9% with bumps 50 um apart at 2.9 W/mm2. A mesh drop scales with the
+square of the bump pitch, so at 35 um it falls to about 1.4%, within the top's
+share with the stacks. These are estimates, and the ir check at both levels
+decides.
+
+Scan
+----
+
+The design has full scan with ASAP7 scan flops (``SDFHx*``). Their only output
+is ``QN``, and a chain inverts at each flop. Each partition has two chains,
+stitched by placement. The top has ``2*NUM_SC+1`` = 17 chains. Chain k below
+``2*NUM_SC`` runs through chain k mod 2 of partition k/2 and a share of the
+core flops of the top. The last chain holds the APB-domain flops, and each
+chain lies in one clock domain. No chain ends on the first stage of a
+synchronizer, and the clock-gate cells are not on a chain.
+
+In ``shift`` both clocks run at 10 ns and ``test_mode`` opens the clock gates.
+A shift simulation through each chain and a four-state reset simulation are
+scripts of the project.
+
+================  ==================================  ========
+chain             planned length                      measured
+================  ==================================  ========
+partition chain   half of the flops in the partition
+top chain k < 16  a partition chain and a sixteenth
+                  of the core flops of the top
+top chain 16      the APB-domain flops
+================  ==================================  ========
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers of the level,
+in ``func`` at SS. The minimum delay of each budget is 0, which means that hold
+is met without credit from outside.
+
+Top level
+~~~~~~~~~
+
+=========================================  =========  =========  ===================================
+ports                                      direction  outside    basis
+=========================================  =========  =========  ===================================
+``lane_data``, ``lane_valid``              in         400 ps     the encoder's output delay
+``lane_take``                              out        450 ps     as at the DSP
+``sym_data``, ``sym_valid``,               out        450 ps     the DSP's input budget
+``sym_sf_start``
+``irq``                                    out        500 ps     a level that the receiver
+                                                                 synchronizes
+``apb_*``                                  in, out    5 ns       on ``clk_apb``
+``scan_in``, ``scan_out``                  in, out    P/4        a quarter of the period P,
+                                                                 2.5 ns in ``shift``
+``scan_en``, ``test_mode``                 in         250 ps     static in each mode
+``rst_core_n``, ``apb_presetn``            in         async      into the reset synchronizers only
+=========================================  =========  =========  ===================================
+
+Partition
+~~~~~~~~~
+
+The inputs of the partition come from top registers directly above its north
+edge (the crossbar slice register and the transport registers). Its north
+outputs go to top registers there (the slice take register and the OR chain
+register), and its symbols go through the south-band buffers to the die edge.
+Each budget is the time left outside the partition, built up as follows.
+
+====================================  =========  =======  ====================================================
+ports                                 direction  outside  derivation (ps)
+====================================  =========  =======  ====================================================
+``in_data``, ``in_valid``,            in         250 ps   top clock-to-Q 65, route across the band with two
+``in_epoch``, ``sf_start``,                               repeaters 80, clock skew between the levels 100
+``sf_swap``, ``cfg_*``,
+``rst_core_n``
+``in_take``, ``in_take_epoch``,       out        250 ps   route with two repeaters 80, setup 30, skew 100,
+``cfg_rdata``, ``status``                                 margin 40
+``sym_data``, ``sym_valid``,          out        500 ps   south-band buffer and 4 um of wire 50, then the
+``sym_sf_start``                                          top's 450 to the DSP
+``scan_en``, ``test_mode``,           in, out    250 ps   as the other north pins
+``scan_in``, ``scan_out``
+====================================  =========  =======  ====================================================
+
+Inside the partition an input reaches its register, and an output leaves its
+register over a few microns, which needs well under the 720 ps left after the
+250 ps budget and the 30 ps setup uncertainty. The skew term covers the
+insertion delay of the partition before the tree of the top gives it its sink
+latency, and flat timing checks the real figure.
+
+Late change
+-----------
+
+After sign-off the alignment marker will grow from four to six words per
+superframe. ``AM_LEN`` is one constant in the marker inserter, next to the
+table of marker words, and the sequencer and the arm checks take their marker
+length from it. The default programme then has 126 pilot cycles, so that 6 +
+126 + 4,096 = 4,228 keeps ``SF_LEN``. The change touches the marker inserter
+and the interleaver's read-address logic beside the macros, where the spare
+cells are placed. It is made as an ECO with the outline and pins of the
+partition and the top unchanged.

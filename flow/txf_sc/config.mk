@@ -1,0 +1,100 @@
+SC := build/txf_sc
+
+# synthesis
+SC_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/txf_sc.json"))["files"]))')
+SC_BLACKBOXES := fakeregfile_128x64 fakeram7_64x28 ICGx1_ASAP7_75t_R
+SC_PERIOD := 1000
+SC_SDC := constraints/txf_sc/flow.sdc
+
+# floorplan
+SC_UTILIZATION := 53
+SC_DIE_HEIGHT := 84.0
+SC_CHANNEL := 11.9
+SC_HALO := 1.0
+SC_TAP_DISTANCE := 25
+SC_FLOORPLAN = UTILIZATION=$(SC_UTILIZATION) DIE_HEIGHT=$(SC_DIE_HEIGHT) CHANNEL=$(SC_CHANNEL) HALO=$(SC_HALO) \
+  TAP_DISTANCE=$(SC_TAP_DISTANCE) FLOORPLAN_TCL=flow/txf_sc/floorplan.tcl
+
+# power grid
+SC_PDN = PDN_TCL=flow/txf_sc/pdn.tcl STRAP_PITCH=2.16 STACKS_PER_RAIL=300
+
+# placement and scan
+SC_PLACE = DENSITY=0.62 SCAN_CHAINS=2 FENCES_TCL=flow/txf_sc/fences.tcl \
+  SPARE_GROUPS="marker_insert=u_marker_insert.* read_address=u_interleaver.*read_*" \
+  IMAGE_RESOLUTION=0.18
+
+SC_ENV = $(call pnr_env,txf_sc,$(SC_SDC)) $(SC_FLOORPLAN) $(SC_PDN) $(SC_PLACE)
+
+sc-synth: $(SC)/1_synth.v
+sc-floorplan: $(SC)/2_floorplan.odb
+sc-pdn: $(SC)/3_pdn.odb
+sc-scan: $(SC)/4_scan.odb
+sc-place: $(SC)/5_2_place.odb
+sc-abstract: $(SC)/views/txf_sc.lef
+
+# the CI target: synthesis to global placement, with its checks
+sc-gpl: $(SC)/5_1_gpl.odb
+
+sc-clean:
+	rm -rf $(SC)
+
+$(SC)/1_synth.sum: FORCE
+	@$(call stage_sum,flow/synth.tcl $(SC_FILES),$(SC_FILES) $(SC_BLACKBOXES) $(SC_PERIOD) $(VT) $(DONT_USE))
+
+$(SC)/1_synth.v: $(SC)/1_synth.sum
+	@echo "txf_sc 1_synth"
+	@$(call run_stage,$(call synth_env,txf_sc,$(SC_FILES),$(SC_BLACKBOXES),$(SC_PERIOD)) \
+	  $(YOSYS) -c flow/synth.tcl,$(SC)/1_synth.log)
+	@cat $(SC)/reports/1_synth_vt.rpt
+
+$(SC)/2_floorplan.sum: $(SC)/1_synth.sum FORCE
+	@$(call stage_sum,$< flow/setup.tcl flow/floorplan.tcl flow/txf_sc/floorplan.tcl \
+	  $(wildcard constraints/txf_sc/*.sdc),$(call pnr_env,txf_sc,$(SC_SDC)) $(SC_FLOORPLAN))
+
+$(SC)/2_floorplan.odb: $(SC)/2_floorplan.sum $(SC)/1_synth.v
+	@echo "txf_sc 2_floorplan"
+	@$(call run_stage,$(SC_ENV) $(openroad_stage) flow/floorplan.tcl,$(SC)/2_floorplan.log)
+	@cat $(SC)/reports/2_floorplan_area.rpt
+
+$(SC)/3_pdn.sum: $(SC)/2_floorplan.sum FORCE
+	@$(call stage_sum,$< flow/pdn.tcl flow/txf_sc/pdn.tcl,$(SC_PDN))
+
+$(SC)/3_pdn.odb: $(SC)/3_pdn.sum $(SC)/2_floorplan.odb
+	@echo "txf_sc 3_pdn"
+	@$(call run_stage,$(SC_ENV) $(openroad_stage) flow/pdn.tcl,$(SC)/3_pdn.log)
+	@cat $(SC)/reports/3_pdn_pins.rpt
+
+$(SC)/4_scan.sum: $(SC)/3_pdn.sum FORCE
+	@$(call stage_sum,$< flow/scan.tcl,)
+
+$(SC)/4_scan.odb: $(SC)/4_scan.sum $(SC)/3_pdn.odb
+	@echo "txf_sc 4_scan"
+	@$(call run_stage,$(SC_ENV) $(openroad_stage) flow/scan.tcl,$(SC)/4_scan.log)
+
+$(SC)/5_1_gpl.sum: $(SC)/4_scan.sum FORCE
+	@$(call stage_sum,$< flow/global_place.tcl flow/stitch.tcl flow/txf_sc/fences.tcl,$(SC_PLACE))
+
+$(SC)/5_1_gpl.odb: $(SC)/5_1_gpl.sum $(SC)/4_scan.odb
+	@echo "txf_sc 5_1_gpl"
+	@$(call run_stage,$(SC_ENV) $(openroad_stage) flow/global_place.tcl,$(SC)/5_1_gpl.log)
+
+$(SC)/5_2_place.sum: $(SC)/5_1_gpl.sum FORCE
+	@$(call stage_sum,$< flow/place.tcl flow/image.tcl,$(SC_PLACE))
+
+$(SC)/5_2_place.odb: $(SC)/5_2_place.sum $(SC)/5_1_gpl.odb
+	@echo "txf_sc 5_2_place"
+	@$(call run_stage,$(SC_ENV) $(openroad_stage) flow/place.tcl,$(SC)/5_2_place.log)
+	@$(call run_stage,$(SC_ENV) IMAGE_DB=5_2_place.odb IMAGE=5_2_place.png QT_QPA_PLATFORM=offscreen \
+	  $(openroad_stage) flow/image.tcl,$(SC)/5_2_place_image.log)
+	@head -4 $(SC)/reports/5_2_place.rpt
+
+$(SC)/6_abstract.sum: $(SC)/5_2_place.sum FORCE
+	@$(call stage_sum,$< flow/abstract.tcl flow/lef_pin_cutouts.py,)
+
+# one corner a session, or every view gets the slow corner's clock-to-output
+$(SC)/views/txf_sc.lef: $(SC)/6_abstract.sum $(SC)/5_2_place.odb
+	@echo "txf_sc 6_abstract"
+	@$(call run_stage,$(SC_ENV) CORNER=ss $(openroad_stage) flow/abstract.tcl,$(SC)/6_abstract_ss.log)
+	@$(PYTHON) flow/lef_pin_cutouts.py $(SC)/views/txf_sc.lef $(TECH_LEF)
+	@$(call run_stage,$(SC_ENV) CORNER=tt $(openroad_stage) flow/abstract.tcl,$(SC)/6_abstract_tt.log)
+	@$(call run_stage,$(SC_ENV) CORNER=ff $(openroad_stage) flow/abstract.tcl,$(SC)/6_abstract_ff.log)

@@ -1,0 +1,50 @@
+include = "signoff/txf_sc.limits.toml"
+design = "designs/txf_sc.json"
+
+[files]
+synth = "build/txf_sc/1_synth.v"
+odb = "build/txf_sc/9_final.odb"
+gds = "build/txf_sc/9_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txf_sc/func.sdc", "constraints/txf_sc/conditions.sdc", "constraints/txf_sc/clk_core.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txf_sc/shift.sdc", "constraints/txf_sc/conditions.sdc", "constraints/txf_sc/clk_core.sdc"]
+
+# port budgets from the floorplan, as the partition constraints derive them
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "sym_*"
+output_ns = [0.0, 0.5]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops and stitches the two chains after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["in_epoch"]
+reason = "in_epoch is read only by the assertion that checks every returning word against the set of its take, so synthesis keeps the pin and drops its load"

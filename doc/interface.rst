@@ -197,7 +197,8 @@ core reset alone     Every core-domain flop and every partition is reset:
                      are low. The APB registers keep their values. APB
                      accesses that need the core domain complete with
                      ``apb_pslverr`` from the cycle in which the APB side
-                     sees the reset until it sees the release.
+                     sees the reset until 4 APB cycles after it sees the
+                     release.
 APB reset alone      The APB registers return to their reset values and
                      ``apb_pready`` is low while the reset is held. The
                      core domain keeps running: active settings, an armed
@@ -208,9 +209,16 @@ both                 Both of the above.
 ===================  =====================================================
 
 A core-bound APB access that is in progress when either reset arrives never
-takes effect after the reset. The core side of the bridge ignores the request
-line after its reset until it has seen it low. The APB side likewise ignores
-the acknowledge after its reset until it has seen it low.
+takes effect after the reset. The APB side learns of a core reset up to three
+APB cycles late, so it may raise a request after the core has already left a
+short reset. The core side therefore ignores the request line for 48 core
+cycles after its reset and then until it has seen the line low, and the APB
+side treats the core as in reset for 4 APB cycles after it sees the release.
+A request raised before the APB side saw the reset is withdrawn inside the
+guard, and none is raised during it. The APB side likewise ignores the
+acknowledge after its reset until it has seen it low. An APB reset that meets
+a core-side action already under way (within the two-cycle synchronizer delay)
+lets that action finish.
 
 The partitions leave reset in the same cycle, since the top sends them a
 registered reset through the same number of registers. They enter it three

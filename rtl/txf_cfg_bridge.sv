@@ -4,6 +4,7 @@ module txf_cfg_bridge #(
   input  logic              apb_pclk,
   input  logic              apb_rst_n,
   input  logic              core_down,
+  output logic              core_blocked,
   input  logic              request,
   input  logic              request_arm,
   input  logic              request_status,
@@ -35,6 +36,13 @@ module txf_cfg_bridge #(
   // a read answer passes three stages out, three cycles in the partition and up to NUM_SC chain stages back
   localparam int READ_WAIT = NUM_SC + 8;
 
+  // the apb side learns of a core reset up to three apb cycles late and may raise a request meanwhile,
+  // so after a core reset the core side waits GUARD_CYCLES before it looks for the request line low, and
+  // the apb side keeps treating the core as down for HOLD_CYCLES after it sees the release, which at
+  // 100 MHz outlasts the guard, so no request rises inside it
+  localparam int GUARD_CYCLES = 48;
+  localparam int HOLD_CYCLES = 4;
+
   typedef enum logic [2:0] {
     IDLE,
     EXECUTE,
@@ -47,8 +55,10 @@ module txf_cfg_bridge #(
   logic              ack;
   logic              ack_sync;
   logic              ack_low_seen;
+  logic [3:0]        hold_count;
   logic              req_sync;
   logic              req_low_seen;
+  logic [6:0]        guard_count;
   logic              core_clear;
   logic              start;
   core_state_t       state;
@@ -75,7 +85,17 @@ module txf_cfg_bridge #(
   );
 
   always_ff @(posedge apb_pclk) begin
-    if (!apb_rst_n || core_down) begin
+    if (core_down) begin
+      hold_count <= 4'(HOLD_CYCLES);
+    end else if (hold_count != '0) begin
+      hold_count <= hold_count - 4'd1;
+    end
+  end
+
+  assign core_blocked = core_down || hold_count != '0;
+
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_rst_n || core_blocked) begin
       req <= 1'b0;
       ack_low_seen <= 1'b0;
     end else begin
@@ -105,12 +125,20 @@ module txf_cfg_bridge #(
   assign start = (state == IDLE) && req_sync && req_low_seen;
 
   always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      guard_count <= 7'(GUARD_CYCLES);
+    end else if (guard_count != '0) begin
+      guard_count <= guard_count - 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
     if (core_clear) begin
       state <= IDLE;
       ack <= 1'b0;
       req_low_seen <= 1'b0;
     end else begin
-      if (!req_sync) begin
+      if (!req_sync && guard_count == '0) begin
         req_low_seen <= 1'b1;
       end
       case (state)

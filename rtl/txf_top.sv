@@ -79,6 +79,7 @@ module txf_top #(
   logic [NUM_SC-1:0][7:0]    slice_take_near;
   logic [NUM_SC-1:0][7:0]    slice_take_far;
   logic [NUM_SC-1:0]         sc_rst_n;
+  logic                      core_blocked;
 
   // reset synchronizers
   txf_reset_sync u_core_reset (
@@ -123,7 +124,7 @@ module txf_top #(
   ) u_apb_regs (
     .apb_pclk       (apb_pclk),
     .apb_rst_n      (apb_rst_n),
-    .core_down      (!core_up_apb),
+    .core_down      (core_blocked),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),
@@ -154,6 +155,7 @@ module txf_top #(
     .apb_pclk        (apb_pclk),
     .apb_rst_n       (apb_rst_n),
     .core_down       (!core_up_apb),
+    .core_blocked    (core_blocked),
     .request         (request),
     .request_arm     (request_arm),
     .request_status  (request_status),

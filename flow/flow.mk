@@ -6,7 +6,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: FORCE sc-synth sc-floorplan sc-pdn sc-scan sc-gpl sc-place sc-abstract sc-clean
+.PHONY: FORCE sc-synth sc-floorplan sc-pdn sc-scan sc-gpl sc-place sc-abstract sc-cts sc-route sc-final sc-views sc-handoff sc-clean
 
 # kit views
 NLDM := $(PLATFORM_DIR)/lib/NLDM

@@ -1,15 +1,25 @@
 source flow/setup.tcl
+source flow/fence_cells.tcl
 load_stage 5_1_gpl.odb
+set known [instance_set]
 estimate_parasitics -placement
 
 # scan_en reaches every flop, and without a fanout limit repair_design buffers it as a chain
 # along the net, over 1 ns long, so the limit makes it a tree
 set_max_fanout 24 [current_design]
 repair_design
+
+# new buffers inside a fence join it, and nets that still join two fences get a buffer below one
+set joined [join_fences $known]
+set split [split_crossing_nets BUFx2_ASAP7_75t_[lindex $::env(VT) 0]]
+set evicted [evict_from_fences]
+detailed_placement
 estimate_parasitics -placement
 
 # repair with a margin for the skew that the tree will add
 repair_timing -setup -setup_margin 30
+incr joined [join_fences $known]
+incr evicted [evict_from_fences]
 
 # spare cells beside the logic of the late change, inputs tied low
 set db [ord::get_db]
@@ -17,6 +27,7 @@ set block [ord::get_db_block]
 set vt [lindex $::env(VT) 0]
 set spares {NAND2x1 4 NOR2x1 4 INVx1 4 BUFx2 4 AO21x1 2 AO22x1 2 OA21x2 2 OA22x2 2 SDFHx1 2}
 set spare_count 0
+set untouchable {}
 foreach group $::env(SPARE_GROUPS) {
   lassign [split $group =] label pattern
   set x 0
@@ -43,7 +54,7 @@ foreach group $::env(SPARE_GROUPS) {
   set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_$vt] spare_${label}_tie]
   set zero [odb::dbNet_create $block spare_${label}_zero]
   [$tie findITerm L] connect $zero
-  $tie setDoNotTouch 1
+  lappend untouchable $tie
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
 
@@ -57,7 +68,7 @@ foreach group $::env(SPARE_GROUPS) {
       }
       # spare flops stay free, because a dont_touch flop stops the clock tree builder
       if {![string match SDF* $cell]} {
-        $spare setDoNotTouch 1
+        lappend untouchable $spare
       }
       $spare setLocation $x $y
       $spare setPlacementStatus PLACED
@@ -69,7 +80,13 @@ foreach group $::env(SPARE_GROUPS) {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+set crossing [lmap net [crossing_nets] {$net getName}]
+
+# dont_touch cells are skipped by global_connect, so the spares are marked only once they are joined
 global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $out/reports/5_2_place_$net.rpt
 }
@@ -142,6 +159,8 @@ foreach inst [$block getInsts] {
 set square [expr {double([$block getDbUnitsPerMicron]) ** 2}]
 puts $report ""
 puts $report [format "cells %d (buffers %d, spares %d), taps %d" $cells $buffers $spare_count $taps]
+puts $report [format "fences: %d new cells joined, %d moved out, %d buffers below a fence, nets across fences: %s" \
+  $joined $evicted $split [expr {[llength $crossing] ? $crossing : "none"}]]
 puts $report [format "cell area %.1f um2, macro area %.1f um2, core %.1f um2" \
   [expr {$cell_area / $square}] [expr {$macro_area / $square}] [expr {$core_area / $square}]]
 puts $report [format "utilization %.1f %% (cells, taps and macros over the core)" \

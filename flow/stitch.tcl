@@ -46,13 +46,13 @@ for {set k 0} {$k < $chains} {incr k} {
 
   # the flops of a fence go up its west half and down its east half, spliced in after the chain's
   # flop nearest the fence's south end, so that no link crosses a regfile
-  dict for {group flops} $fenced {
-    set flops [lsort -integer -index 1 $flops]
-    set half [expr {[llength $flops] / 2}]
-    set loop [concat [lsort -integer -increasing -index 2 [lrange $flops 0 $half-1]] \
-      [lsort -integer -decreasing -index 2 [lrange $flops $half end]]]
-    set mouth_x [lindex $flops $half 1]
-    set mouth_y [tcl::mathfunc::min {*}[lmap flop $flops {lindex $flop 2}]]
+  dict for {group fence_flops} $fenced {
+    set fence_flops [lsort -integer -index 1 $fence_flops]
+    set half [expr {[llength $fence_flops] / 2}]
+    set loop [concat [lsort -integer -increasing -index 2 [lrange $fence_flops 0 $half-1]] \
+      [lsort -integer -decreasing -index 2 [lrange $fence_flops $half end]]]
+    set mouth_x [lindex $fence_flops $half 1]
+    set mouth_y [tcl::mathfunc::min {*}[lmap flop $fence_flops {lindex $flop 2}]]
     set nearest 0
     set best Inf
     for {set i 0} {$i < [llength $order]} {incr i} {
@@ -67,9 +67,20 @@ for {set k 0} {$k < $chains} {incr k} {
   }
   set order [lmap flop $order {lindex $flop 0}]
 
-  # never end on the first stage of a synchronizer
-  if {[string match $::env(SYNC_FIRST_STAGE) [[lindex $order end] getName]]} {
-    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+  # never end on the first stage of a synchronizer, and end on a flop whose output reaches no buffer
+  # or inverter, so that the way from the last flop to scan_out is unique
+  for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+    set inst [lindex $order $i]
+    set clean [expr {![string match $::env(SYNC_FIRST_STAGE) [$inst getName]]}]
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set clean 0
+      }
+    }
+    if {$clean} {
+      set order [concat [lreplace $order $i $i] [list $inst]]
+      break
+    }
   }
   lappend orders $order
 }
@@ -86,10 +97,17 @@ for {set k 0} {$k < $chains} {incr k} {
     set previous [[$inst findITerm QN] getNet]
   }
 
+  # the chain leaves through a buffer, so that no flop drives the port directly
   set port [$block findBTerm "scan_out\[$k\]"]
   set tie_net [$port getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_[lindex $::env(VT) 0]] scan_out_${k}_buffer]
+  set out_net [odb::dbNet_create $block scan_out_${k}_net]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  $buffer setLocation {*}[centre [lindex $order end]]
+  $buffer setPlacementStatus PLACED
   $port disconnect
-  $port connect $previous
+  $port connect $out_net
   if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie

@@ -1,5 +1,8 @@
 SC := build/txf_sc
 
+HANDOFF := build/handoff/txf_sc
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 # synthesis
 SC_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/txf_sc.json"))["files"]))')
 SC_BLACKBOXES := fakeregfile_128x64 fakeram7_64x28 ICGx1_ASAP7_75t_R
@@ -30,7 +33,11 @@ sc-floorplan: $(SC)/2_floorplan.odb
 sc-pdn: $(SC)/3_pdn.odb
 sc-scan: $(SC)/4_scan.odb
 sc-place: $(SC)/5_2_place.odb
-sc-abstract: $(SC)/views/txf_sc.lef
+sc-cts: $(SC)/7_cts.odb
+sc-route: $(SC)/8_route.odb
+sc-final: $(SC)/9_final.gds $(SC)/9_final.png
+sc-views sc-abstract: $(SC)/views/txf_sc.lef
+sc-handoff: $(HANDOFF)/txf_sc.gds
 
 # the CI target: synthesis to global placement, with its checks
 sc-gpl: $(SC)/5_1_gpl.odb
@@ -79,7 +86,7 @@ $(SC)/5_1_gpl.odb: $(SC)/5_1_gpl.sum $(SC)/4_scan.odb
 	@$(call run_stage,$(SC_ENV) $(openroad_stage) flow/global_place.tcl,$(SC)/5_1_gpl.log)
 
 $(SC)/5_2_place.sum: $(SC)/5_1_gpl.sum FORCE
-	@$(call stage_sum,$< flow/place.tcl flow/image.tcl,$(SC_PLACE))
+	@$(call stage_sum,$< flow/place.tcl flow/fence_cells.tcl flow/image.tcl,$(SC_PLACE))
 
 $(SC)/5_2_place.odb: $(SC)/5_2_place.sum $(SC)/5_1_gpl.odb
 	@echo "txf_sc 5_2_place"
@@ -88,13 +95,58 @@ $(SC)/5_2_place.odb: $(SC)/5_2_place.sum $(SC)/5_1_gpl.odb
 	  $(openroad_stage) flow/image.tcl,$(SC)/5_2_place_image.log)
 	@head -4 $(SC)/reports/5_2_place.rpt
 
-$(SC)/6_abstract.sum: $(SC)/5_2_place.sum FORCE
-	@$(call stage_sum,$< flow/abstract.tcl flow/lef_pin_cutouts.py,)
+$(SC)/7_cts.sum: $(SC)/5_2_place.sum FORCE
+	@$(call stage_sum,$< flow/corners.tcl flow/fence_cells.tcl flow/cts.tcl flow/stage_report.tcl,)
 
-# one corner a session, or every view gets the slow corner's clock-to-output
-$(SC)/views/txf_sc.lef: $(SC)/6_abstract.sum $(SC)/5_2_place.odb
-	@echo "txf_sc 6_abstract"
-	@$(call run_stage,$(SC_ENV) CORNER=ss $(openroad_stage) flow/abstract.tcl,$(SC)/6_abstract_ss.log)
+$(SC)/7_cts.odb: $(SC)/7_cts.sum $(SC)/5_2_place.odb
+	@echo "txf_sc 7_cts"
+	@$(call run_stage,$(SC_ENV) $(openroad_stage) flow/cts.tcl,$(SC)/7_cts.log)
+	@cat $(SC)/reports/7_cts.rpt
+
+$(SC)/8_route.sum: $(SC)/7_cts.sum FORCE
+	@$(call stage_sum,$< flow/route.tcl,)
+
+$(SC)/8_route.odb: $(SC)/8_route.sum $(SC)/7_cts.odb
+	@echo "txf_sc 8_route"
+	@$(call run_stage,$(SC_ENV) $(openroad_stage) flow/route.tcl,$(SC)/8_route.log)
+	@cat $(SC)/reports/8_grt.rpt
+	@grep -E "GRT-0101|Total .*Overflow" -A0 $(SC)/8_route.log | tail -2; grep "Number of violations" $(SC)/8_route.log | tail -1
+
+$(SC)/9_final.sum: $(SC)/8_route.sum FORCE
+	@$(call stage_sum,$< flow/final.tcl flow/gds.py,)
+
+$(SC)/9_final.odb: $(SC)/9_final.sum $(SC)/8_route.odb
+	@echo "txf_sc 9_final"
+	@$(call run_stage,$(SC_ENV) $(openroad_stage) flow/final.tcl,$(SC)/9_final.log)
+	@cat $(SC)/reports/9_final.rpt
+
+# the regfiles and parameter macros have no layout in the kit and stay empty cells
+$(SC)/9_final.gds: $(SC)/9_final.odb
+	@$(call run_stage,$(KLAYOUT_PYTHON) flow/gds.py --def $(SC)/9_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --empty $(MACROS) --out $@,$(SC)/9_final_gds.log)
+
+$(SC)/9_final.png: $(SC)/9_final.odb
+	@$(call run_stage,$(SC_ENV) IMAGE_DB=9_final.odb IMAGE=9_final.png QT_QPA_PLATFORM=offscreen \
+	  $(openroad_stage) flow/image.tcl,$(SC)/9_final_image.log)
+
+# views for the top from the routed block, one corner a session, or every view gets the slow
+# corner's clock-to-output
+$(SC)/views/txf_sc.lef: $(SC)/9_final.odb flow/abstract.tcl flow/mode_sdc.tcl flow/lef_pin_cutouts.py
+	@echo "txf_sc views"
+	@$(call run_stage,$(SC_ENV) CORNER=ss $(openroad_stage) flow/abstract.tcl,$(SC)/views_ss.log)
 	@$(PYTHON) flow/lef_pin_cutouts.py $(SC)/views/txf_sc.lef $(TECH_LEF)
-	@$(call run_stage,$(SC_ENV) CORNER=tt $(openroad_stage) flow/abstract.tcl,$(SC)/6_abstract_tt.log)
-	@$(call run_stage,$(SC_ENV) CORNER=ff $(openroad_stage) flow/abstract.tcl,$(SC)/6_abstract_ff.log)
+	@$(call run_stage,$(SC_ENV) CORNER=tt $(openroad_stage) flow/abstract.tcl,$(SC)/views_tt.log)
+	@$(call run_stage,$(SC_ENV) CORNER=ff $(openroad_stage) flow/abstract.tcl,$(SC)/views_ff.log)
+	@$(foreach mode,func shift,$(call run_stage,$(SC_ENV) MODE=$(mode) \
+	  MODE_SDC="$(addprefix constraints/txf_sc/,$(mode).sdc conditions.sdc clk_core.sdc)" \
+	  $(openroad_stage) flow/mode_sdc.tcl,$(SC)/views_$(mode)_sdc.log);)
+
+# hand-off: layout, views, netlist, parasitics and constraints of the routed block
+$(HANDOFF)/txf_sc.gds: $(SC)/9_final.gds $(SC)/views/txf_sc.lef
+	mkdir -p $(HANDOFF)
+	cp $(SC)/9_final.gds $(HANDOFF)/txf_sc.gds
+	cp $(SC)/views/txf_sc.lef $(SC)/views/txf_sc_ss.lib $(SC)/views/txf_sc_tt.lib $(SC)/views/txf_sc_ff.lib $(HANDOFF)/
+	cp $(SC)/9_final.v $(HANDOFF)/txf_sc.v
+	cp $(SC)/9_final.spef $(HANDOFF)/txf_sc.spef
+	cp $(SC)/views/txf_sc_func.sdc $(SC)/views/txf_sc_shift.sdc $(HANDOFF)/

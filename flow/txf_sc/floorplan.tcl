@@ -54,18 +54,22 @@ foreach inst $regfiles {
 }
 
 # parameter sets stacked at the middle, pins west toward the sequencer, 10 um below the regfiles
-# because that band holds the rotate and every horizontal wire between the two channels
+# because that band holds the rotate and every horizontal wire between the two channels; they stand
+# a keep-out apart, because an M4 wire to the lowest pin of the upper one breaks the spacing to the
+# obstruction of a lower one that abuts it
 set ram_width 14.63
 set ram_height 6.0
-set y [expr {$regfile_y - 10.0 - 2 * $ram_height}]
+set ram_gap $::env(HALO)
+set ram_y [expr {$regfile_y - 10.0 - 2 * $ram_height - $ram_gap}]
+set y $ram_y
 foreach inst [instances_of fakeram7_64x28] {
   place_macro -macro_name [$inst getName] -location [list [expr {$x_mid - $ram_width / 2}] $y] -orientation R0
-  set y [expr {$y + $ram_height}]
+  set y [expr {$y + $ram_height + $ram_gap}]
 }
 
 # datapath clock gate on the middle line below the parameter sets, where the clock from the
 # middle of the north edge comes down over the macros on M5
-set gate_y [expr {$regfile_y - 10.0 - 2 * $ram_height - $::env(HALO) - 1.0}]
+set gate_y [expr {$ram_y - $::env(HALO) - 1.0}]
 foreach inst [instances_of ICGx1_ASAP7_75t_R] {
   foreach row [$block getRows] {
     set origin [$row getOrigin]

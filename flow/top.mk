@@ -1,0 +1,124 @@
+ifndef pnr_env
+include flow/flow.mk
+endif
+
+TOP := build/txf_top
+
+# rtl, with the partition as a black box
+TOP_FILES ?= $(or $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/txf_top.json"))["files"]))' 2>/dev/null),$(wildcard rtl/txf_*.sv))
+TOP_BLACKBOXES := txf_sc ICGx1_ASAP7_75t_R
+TOP_PERIOD := 1000
+
+# Only the reset synchronizers need the flop with an asynchronous clear.
+$(TOP)/1_synth.sum $(TOP)/1_synth.v: DONT_USE := $(filter-out DFFASRHQN*,$(DONT_USE))
+
+# constraints
+TOP_SDC ?= $(firstword $(wildcard constraints/txf_top/flow.sdc) $(TOP)/local.sdc)
+
+# partition views
+TOP_SC_VIEWS ?= build/txf_sc/views
+TOP_SC_LEF = $(TOP_SC_VIEWS)/txf_sc.lef
+TOP_SC_LIB = $(TOP_SC_VIEWS)/txf_sc_$(1).lib
+
+# strip: west block, channels and bands in um
+TOP_WEST := 20
+TOP_CHANNEL := 10
+TOP_NORTH := 12
+TOP_SOUTH := 4
+TOP_HALO := 0.54
+TOP_TAP_DISTANCE := 25
+
+# placement
+TOP_DENSITY := 0.55
+
+# drop estimate: logic of a placed partition at TT with an input activity of
+# 0.2 (8 mW), the macros at the limits file's 14 mW, and its clock tree
+TOP_SC_POWER_MW := 30
+
+TOP_THREADS := 4
+top_openroad = $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit
+
+TOP_ENV = DESIGN=txf_top OUT=$(TOP) SDC=$(TOP_SDC) THREADS=$(TOP_THREADS) \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_SC_LEF)" MACROS=txf_sc \
+  LIB_SS="$(LIB_SS) $(call TOP_SC_LIB,ss)" LIB_TT="$(LIB_TT) $(call TOP_SC_LIB,tt)" \
+  LIB_FF="$(LIB_FF) $(call TOP_SC_LIB,ff)" VT="$(VT)" DONT_USE="$(DONT_USE)" \
+  PDN_TCL=flow/txf_top/pdn.tcl WEST=$(TOP_WEST) CHANNEL=$(TOP_CHANNEL) NORTH=$(TOP_NORTH) \
+  SOUTH=$(TOP_SOUTH) HALO=$(TOP_HALO) TAP_DISTANCE=$(TOP_TAP_DISTANCE) DENSITY=$(TOP_DENSITY)
+
+.PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-report top-ir top-grt top-clean
+
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-scan: $(TOP)/4_scan.odb
+top-gpl: $(TOP)/5_1_gpl.odb
+top-place: $(TOP)/5_2_place.odb
+top-report: $(TOP)/reports/5_2_place_timing.rpt
+top-ir: $(TOP)/reports/5_2_place_ir.rpt
+top-grt: $(TOP)/6_grt.odb
+
+top-clean:
+	rm -rf $(TOP)/*.odb $(TOP)/*.v $(TOP)/*.sum $(TOP)/*.log $(TOP)/reports $(TOP)/runtimes.txt
+
+$(TOP)/1_synth.sum: FORCE
+	@$(call stage_sum,flow/synth.tcl $(TOP_FILES),$(TOP_FILES) $(TOP_BLACKBOXES) $(TOP_PERIOD) $(VT) $(DONT_USE))
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.sum
+	@echo "$(notdir $@)"
+	@$(call run_stage,$(call synth_env,txf_top,$(TOP_FILES),$(TOP_BLACKBOXES),$(TOP_PERIOD)) $(YOSYS) -c flow/synth.tcl,$(TOP)/1_synth.log)
+	@grep -A3 "Chip area" $(TOP)/reports/1_synth_stat.rpt; cat $(TOP)/reports/1_synth_vt.rpt
+
+$(TOP)/2_floorplan.sum: $(TOP)/1_synth.sum $(TOP_SDC) $(TOP_SC_LEF) FORCE
+	@$(call stage_sum,$< $(TOP_SDC) $(TOP_SC_LEF) flow/setup.tcl flow/txf_top/partitions.tcl flow/txf_top/floorplan.tcl,$(TOP_ENV))
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum $(TOP)/1_synth.v
+	@echo "$(notdir $@)"
+	@$(call run_stage,$(TOP_ENV) $(top_openroad) flow/txf_top/floorplan.tcl,$(TOP)/2_floorplan.log)
+
+$(TOP)/3_pdn.sum: $(TOP)/2_floorplan.sum FORCE
+	@$(call stage_sum,$< flow/pdn.tcl flow/txf_top/pdn.tcl,$(TOP_ENV))
+
+$(TOP)/3_pdn.odb: $(TOP)/3_pdn.sum $(TOP)/2_floorplan.odb
+	@echo "$(notdir $@)"
+	@$(call run_stage,$(TOP_ENV) $(top_openroad) flow/pdn.tcl,$(TOP)/3_pdn.log)
+
+$(TOP)/4_scan.sum: $(TOP)/3_pdn.sum FORCE
+	@$(call stage_sum,$< flow/scan.tcl,$(TOP_ENV))
+
+$(TOP)/4_scan.odb: $(TOP)/4_scan.sum $(TOP)/3_pdn.odb
+	@echo "$(notdir $@)"
+	@$(call run_stage,$(TOP_ENV) $(top_openroad) flow/scan.tcl,$(TOP)/4_scan.log)
+
+$(TOP)/5_1_gpl.sum: $(TOP)/4_scan.sum FORCE
+	@$(call stage_sum,$< flow/txf_top/global_place.tcl,$(TOP_ENV))
+
+$(TOP)/5_1_gpl.odb: $(TOP)/5_1_gpl.sum $(TOP)/4_scan.odb
+	@echo "$(notdir $@)"
+	@$(call run_stage,$(TOP_ENV) $(top_openroad) flow/txf_top/global_place.tcl,$(TOP)/5_1_gpl.log)
+
+$(TOP)/5_2_place.sum: $(TOP)/5_1_gpl.sum FORCE
+	@$(call stage_sum,$< flow/txf_top/place.tcl flow/txf_top/stitch.tcl flow/txf_top/image.tcl flow/txf_top/palette.py,$(TOP_ENV))
+
+$(TOP)/5_2_place.odb: $(TOP)/5_2_place.sum $(TOP)/5_1_gpl.odb
+	@echo "$(notdir $@)"
+	@$(call run_stage,$(TOP_ENV) $(top_openroad) flow/txf_top/place.tcl,$(TOP)/5_2_place.log)
+	@$(call run_stage,$(TOP_ENV) IMAGE_DB=5_2_place.odb IMAGE=5_2_place.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -gui flow/txf_top/image.tcl \
+	  && klayout -zz -rd path=$(TOP)/5_2_place.png -r flow/txf_top/palette.py,$(TOP)/5_2_place_image.log)
+
+$(TOP)/reports/5_2_place_timing.rpt: $(TOP)/5_2_place.odb flow/txf_top/report.tcl
+	@echo "$(notdir $@)"
+	@$(call run_stage,$(TOP_ENV) REPORT_STAGE=5_2_place $(top_openroad) flow/txf_top/report.tcl,$(TOP)/5_3_report.log)
+
+$(TOP)/reports/5_2_place_ir.rpt: $(TOP)/5_2_place.odb flow/txf_top/ir.tcl
+	@echo "$(notdir $@)"
+	@$(call run_stage,$(TOP_ENV) CORNER=tt SC_POWER_MW=$(TOP_SC_POWER_MW) $(top_openroad) flow/txf_top/ir.tcl,$(TOP)/5_4_ir.log)
+	@grep -E "^Net|Worstcase IR|Percentage" $(TOP)/5_4_ir.log | tee -a $@
+
+$(TOP)/6_grt.sum: $(TOP)/5_2_place.sum FORCE
+	@$(call stage_sum,$< flow/txf_top/global_route.tcl flow/txf_top/report.tcl,$(TOP_ENV))
+
+$(TOP)/6_grt.odb: $(TOP)/6_grt.sum $(TOP)/5_2_place.odb
+	@echo "$(notdir $@)"
+	@$(call run_stage,$(TOP_ENV) $(top_openroad) flow/txf_top/global_route.tcl,$(TOP)/6_grt.log)
+	@$(call run_stage,$(TOP_ENV) REPORT_STAGE=6_grt $(top_openroad) flow/txf_top/report.tcl,$(TOP)/6_grt_report.log)

@@ -19,8 +19,9 @@ module txf_lane_in (
     end
   end
 
+  // a word without lane_valid is zero from here on, so no slice gates 128 bits with a valid
   always_ff @(posedge clk_core) begin
-    word <= lane_data;
+    word <= lane_data & {128{lane_valid}};
     valid <= lane_valid;
   end
 

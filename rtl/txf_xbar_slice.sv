@@ -113,13 +113,13 @@ module txf_xbar_slice #(
     end
   end
 
-  // a take without lane_valid returns a zero word
+  // lane words are already zero without lane_valid
   always_comb begin
-    out_word = equal_word & {128{equal_valid}};
+    out_word = equal_word;
     out_valid = equal_valid;
     for (int l = 0; l < 8; l++) begin
       if (!NEAR[l]) begin
-        out_word = out_word | (source_word[128*l +: 128] & {128{far_5[l] && source_valid[l]}});
+        out_word = out_word | (source_word[128*l +: 128] & {128{far_5[l]}});
         out_valid = out_valid | (far_5[l] && source_valid[l]);
       end
     end

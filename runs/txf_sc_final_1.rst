@@ -13,15 +13,15 @@ repair after global routing removed tree buffers to shorten those paths. No slew
 it. The tree and route stages now set the same fanout limit and run ``repair_design`` again after
 each setup repair.
 
-=======================================  ===========  ===========
-figure (extracted)                        before       after
-=======================================  ===========  ===========
-max slew violations                       89           0
-worst slew on an SE pin                   389.5 ps     under 320 ps
-setup WNS at SS                           +45.3 ps     +46.3 ps
-hold WNS at FF                            +12.9 ps     +12.6 ps
-cell area                                 1,885.0 um2  1,885.7 um2
-=======================================  ===========  ===========
+=======================================  ============  ============
+figure (extracted)                       before        after
+=======================================  ============  ============
+max slew violations                      89            0
+worst slew on an SE pin                  389.5 ps      under 320 ps
+setup WNS at SS                          +45.3 ps      +46.3 ps
+hold WNS at FF                           +12.9 ps      +12.6 ps
+cell area                                1,885.0 um2   1,885.7 um2
+=======================================  ============  ============
 
 scan_en is held constant in both sign-off modes, so its timing at the core clock matters only to
-the flow; the constraints were left as they are.
+the flow. The constraints were left as they are.

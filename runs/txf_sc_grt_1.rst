@@ -37,7 +37,7 @@ end.
 =============================================  ==================  ==================
 figure                                          before the fences   with the fences
 =============================================  ==================  ==================
-nets with pins on both sides of a regfile       87                  0 (data), 0 to 1 clock leaf
+nets with pins on both sides of a regfile       87                  0
 extra congestion iterations                     50, stopped         9 (placed), 2 (after the tree)
 overflow                                        30                  0
 global-route wire length (placed netlist)      87,977 um           87,688 um

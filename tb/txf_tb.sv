@@ -89,6 +89,7 @@ module txf_tb;
   real apb_phase = 3.3;
   real watchdog_ns = 60000.0;
   int errors = 0;
+  bit stop_run = 0;
   int cycle = 0;
 
   always @(posedge clk_core) cycle <= cycle + 1;
@@ -135,9 +136,8 @@ module txf_tb;
   int lane_count [LANES];
   int take_run [LANES];
   int take_check_from = NEVER;
-  int drop_lane = -1;
-  int drop_offset = 0;
-  int drop_cycle = 0;
+  bit drop_pending [LANES];
+  int drop_offset [LANES];
   int irq_mode = 0;
 
   // figures
@@ -191,7 +191,7 @@ module txf_tb;
   function automatic void fail(string message);
     errors++;
     $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
-    if (errors >= ERROR_LIMIT) finish_run();
+    if (errors >= ERROR_LIMIT) stop_run = 1;
   endfunction
 
   // symbol mapping
@@ -220,6 +220,8 @@ module txf_tb;
   function automatic logic [255:0] map_symbols(logic [127:0] bits, int format);
     logic [255:0] out;
     logic [7:0] u;
+    // loops are kept rolled because unrolled copies make the Verilator build take minutes
+    /* verilator unroll_disable */
     for (int k = 0; k < 16; k++) begin
       case (format)
         QPSK: begin
@@ -242,6 +244,7 @@ module txf_tb;
   function automatic logic [127:0] demap_symbols(logic [255:0] symbols, int format);
     logic [127:0] bits = '0;
     logic [15:0] sym;
+    /* verilator unroll_disable */
     for (int k = 0; k < 16; k++) begin
       sym = symbols[16*k +: 16];
       case (format)
@@ -266,6 +269,7 @@ module txf_tb;
     logic [63:0] bits;
     logic [14:0] r = prbs[s];
     logic b;
+    /* verilator unroll_disable */
     for (int j = 0; j < 64; j++) begin
       b = r[14] ^ r[13];
       bits[j] = b;
@@ -286,6 +290,7 @@ module txf_tb;
   // interleaver and encoder words
   function automatic int bitrev7(int i);
     int r = 0;
+    /* verilator unroll_disable */
     for (int b = 0; b < 7; b++) r |= ((i >> b) & 1) << (6 - b);
     return r;
   endfunction
@@ -312,13 +317,15 @@ module txf_tb;
     int c;
     int idx;
     bit reported = 0;
+    /* verilator unroll_disable */
     for (int j = 0; j < BLOCK_WORDS; j++) begin
       c = p - LATENCY + j;
       idx = c & (HISTORY - 1);
       words[j] = '0;
       if (c < 0 || hist_cycle[lane][idx] != c || !hist_take[lane][idx]) begin
-        if (!reported) fail($sformatf("sc %0d block starting in cycle %0d: lane %0d has no take in cycle %0d (word %0d)",
-                                      s, p, lane, c, j));
+        if (!reported)
+          fail($sformatf("sc %0d block starting in cycle %0d: lane %0d has no take in cycle %0d (word %0d)", s, p,
+                         lane, c, j));
         reported = 1;
       end else begin
         if (hist_used[lane][idx] && !reported) begin
@@ -330,6 +337,7 @@ module txf_tb;
         if (hist_valid[lane][idx]) words[j] = hist_word[lane][idx];
       end
     end
+    /* verilator unroll_disable */
     for (int i = 0; i < BLOCK_WORDS; i++) block[s][i] = ror128(words[bitrev7(i)], i);
     bit_ptr[s] = 0;
     blocks_checked++;
@@ -379,6 +387,7 @@ module txf_tb;
   endfunction
 
   function automatic void start_superframe(int t);
+    /* verilator unroll_disable */
     for (int s = 0; s < NUM_SC; s++) begin
       if (active_slot >= 0 && cfg_enable[active_slot][s] && bit_ptr[s] != BLOCK_BITS)
         fail($sformatf("bench calendar of sc %0d ends inside a block", s));
@@ -403,6 +412,7 @@ module txf_tb;
     current_start = t;
     sf_pos = 0;
     next_start = t + cfg_sf_len[active_slot];
+    /* verilator unroll_disable */
     for (int s = 0; s < NUM_SC; s++) begin
       cal_index[s] = 0;
       run_left[s] = 0;
@@ -422,6 +432,7 @@ module txf_tb;
       next_start = t;
     end
     if (timeline_known && t == next_start) start_superframe(t);
+    /* verilator unroll_disable */
     for (int s = 0; s < NUM_SC; s++) begin
       enabled = timeline_known && active_slot >= 0 && cfg_enable[active_slot][s];
       expected = '0;
@@ -457,16 +468,16 @@ module txf_tb;
     int idx = t & (HISTORY - 1);
     bit valid;
     logic [127:0] word;
+    /* verilator unroll_disable */
     for (int l = 0; l < LANES; l++) begin
       if (lane_take[l] === 1'b1) begin
         word = lane_word(l, lane_count[l], t);
         lane_count[l]++;
         valid = 1;
-        if (l == drop_lane && take_run[l] % BLOCK_WORDS == drop_offset) begin
+        if (drop_pending[l] && take_run[l] % BLOCK_WORDS == drop_offset[l]) begin
           valid = 0;
           word = ~word;
-          drop_lane = -1;
-          drop_cycle = t;
+          drop_pending[l] = 0;
           irq_mode = 1;
         end
         take_run[l]++;
@@ -489,6 +500,7 @@ module txf_tb;
     int c = t - LATENCY;
     int idx = c & (HISTORY - 1);
     if (c < take_check_from) return;
+    /* verilator unroll_disable */
     for (int l = 0; l < LANES; l++) begin
       if (hist_cycle[l][idx] == c && hist_take[l][idx] && !hist_used[l][idx])
         fail($sformatf("lane %0d take in cycle %0d serves no block", l, c));
@@ -526,65 +538,104 @@ module txf_tb;
   always @(posedge apb_pclk) apb_reset_edges <= apb_presetn ? 0 : apb_reset_edges + 1;
 
   // apb master
-  realtime apb_free_at = -1.0;
-  int apb_waits = 0;
+  int apb_posted = 0;
+  int apb_served = 0;
+  bit apb_in_access = 0;
+  bit post_write = 0;
+  logic [11:0] post_addr = '0;
+  logic [31:0] post_wdata = '0;
+  bit post_judge = 0;
+  bit post_expect_error = 0;
+  logic [31:0] post_expected = '0;
+  logic [31:0] post_mask = '0;
+  logic [31:0] served_rdata = '0;
+  bit served_err = 0;
 
-  task automatic apb_start(bit write, logic [11:0] addr, logic [31:0] wdata);
-    if ($realtime != apb_free_at) @(posedge apb_pclk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= addr;
-    apb_pwdata <= write ? wdata : 32'h0;
-    @(posedge apb_pclk);
-    apb_penable <= 1'b1;
+  initial begin : apb_driver
+    realtime free_at = -1.0;
+    int waits;
+    forever begin
+      wait (apb_posted != apb_served);
+      if ($realtime != free_at) @(posedge apb_pclk);
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= post_write;
+      apb_paddr <= post_addr;
+      apb_pwdata <= post_write ? post_wdata : 32'h0;
+      @(posedge apb_pclk);
+      apb_penable <= 1'b1;
+      apb_in_access = 1;
+      waits = 0;
+      forever begin
+        @(negedge apb_pclk or negedge apb_presetn);
+        if (!apb_presetn || apb_pready === 1'b1) break;
+        waits++;
+        if (waits > APB_TIMEOUT) begin
+          fail($sformatf("APB access to %03h never completed", apb_paddr));
+          break;
+        end
+      end
+      apb_in_access = 0;
+      if (!apb_presetn) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        served_rdata = '0;
+        served_err = 1;
+        free_at = -1.0;
+      end else begin
+        served_rdata = apb_prdata;
+        served_err = apb_pslverr === 1'b1;
+        @(posedge apb_pclk);
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        apb_pwrite <= 1'b0;
+        apb_pwdata <= 32'h0;
+        free_at = $realtime;
+      end
+      if (post_judge && served_err != post_expect_error)
+        fail($sformatf("APB %s %03h: pslverr %0b, expected %0b", post_write ? "write" : "read", post_addr, served_err,
+                       post_expect_error));
+      else if (post_judge && !post_write && !served_err && (served_rdata & post_mask) !== (post_expected & post_mask))
+        fail($sformatf("APB read %03h = %08h, expected %08h (mask %08h)", post_addr, served_rdata, post_expected,
+                       post_mask));
+      apb_served++;
+    end
+  end
+
+  task automatic apb_post(bit write, logic [11:0] addr, logic [31:0] wdata, bit judge = 0, bit expect_error = 0,
+                          logic [31:0] expected = '0, logic [31:0] mask = '0);
+    post_write = write;
+    post_addr = addr;
+    post_wdata = wdata;
+    post_judge = judge;
+    post_expect_error = expect_error;
+    post_expected = expected;
+    post_mask = mask;
+    apb_posted++;
   endtask
 
-  task automatic apb_finish(output logic [31:0] rdata, output bit err);
-    int waits = 0;
-    forever begin
-      @(negedge apb_pclk);
-      if (apb_pready === 1'b1) break;
-      waits++;
-      if (waits > APB_TIMEOUT) begin
-        fail($sformatf("APB access to %03h never completed", apb_paddr));
-        break;
-      end
-    end
-    rdata = apb_prdata;
-    err = apb_pslverr === 1'b1;
-    @(posedge apb_pclk);
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_pwrite <= 1'b0;
-    apb_pwdata <= 32'h0;
-    apb_free_at = $realtime;
-    apb_waits = waits;
+  task automatic apb_collect(output logic [31:0] rdata, output bit err);
+    wait (apb_served == apb_posted);
+    rdata = served_rdata;
+    err = served_err;
   endtask
 
   task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
                             output bit err);
-    apb_start(write, addr, wdata);
-    apb_finish(rdata, err);
+    apb_post(write, addr, wdata);
+    apb_collect(rdata, err);
   endtask
 
   task automatic apb_write(logic [11:0] addr, logic [31:0] data, bit expect_error = 0);
-    logic [31:0] rdata;
-    bit err;
-    apb_access(1, addr, data, rdata, err);
-    if (err != expect_error)
-      fail($sformatf("APB write %03h = %08h: pslverr %0b, expected %0b", addr, data, err, expect_error));
+    apb_post(1, addr, data, 1, expect_error);
+    wait (apb_served == apb_posted);
   endtask
 
   task automatic apb_check(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF,
                            bit expect_error = 0);
-    logic [31:0] rdata;
-    bit err;
-    apb_access(0, addr, 32'h0, rdata, err);
-    if (err != expect_error)
-      fail($sformatf("APB read %03h: pslverr %0b, expected %0b", addr, err, expect_error));
-    else if (!err && (rdata & mask) !== (expected & mask))
-      fail($sformatf("APB read %03h = %08h, expected %08h (mask %08h)", addr, rdata, expected, mask));
+    apb_post(0, addr, 32'h0, 1, expect_error, expected, mask);
+    wait (apb_served == apb_posted);
   endtask
 
   task automatic cfg_point(int sc, int register);
@@ -618,6 +669,13 @@ module txf_tb;
     return {3'(l7), 3'(l6), 3'(l5), 3'(l4), 3'(l3), 3'(l2), 3'(l1), 3'(l0)};
   endfunction
 
+  // maps 0 to 7 together pair every subcarrier with every lane
+  function automatic logic [23:0] lane_map(int k);
+    logic [23:0] map;
+    for (int s = 0; s < NUM_SC; s++) map[3*s +: 3] = 3'((3 * s + k) % LANES);
+    return map;
+  endfunction
+
   function automatic void set_frame(int slot, int sf_len, logic [NUM_SC-1:0] enable, logic [23:0] map);
     cfg_sf_len[slot] = sf_len;
     cfg_enable[slot] = enable;
@@ -649,6 +707,7 @@ module txf_tb;
     bit pilot;
     cfg_format[slot][s] = format;
     cfg_seed[slot][s] = 15'(seed);
+    /* verilator unroll_disable */
     for (int k = 0; k < data_runs + pilot_runs; k++) begin
       pilot = pilot_first ? (k % 2 == 0) : (k % 2 == 1);
       if (pilot) begin
@@ -674,12 +733,14 @@ module txf_tb;
     cfg_write(s, REG_FORMAT, 28'(cfg_format[slot][s]));
     cfg_write(s, REG_PILOT_SEED, 28'(cfg_seed[slot][s]));
     cfg_point(s, REG_CAL);
+    /* verilator unroll_disable */
     for (int k = 0; k < cfg_cal_len[slot][s]; k++) apb_write(ADDR_CFG_DATA, {4'h0, cfg_cal[slot][s][k]});
     cfg_write(s, REG_CAL_LEN, 28'(cfg_cal_len[slot][s]));
   endtask
 
   task automatic program_change(int slot);
     program_top(slot);
+    /* verilator unroll_disable */
     for (int s = 0; s < NUM_SC; s++) begin
       if (cfg_enable[slot][s]) program_partition(slot, s);
     end
@@ -815,7 +876,8 @@ module txf_tb;
 
   // tests
   task automatic test_workload();
-    set_frame(0, 4228, 8'hFF, lanes(3, 6, 1, 4, 7, 2, 5, 0));
+    set_frame(0, 4228, 8'hFF, lane_map(3));
+    /* verilator unroll_disable */
     for (int s = 0; s < NUM_SC; s++) set_sc(0, s, QAM16, 'h1357 + 'h0911 * s, 4096, 1 + s % 3);
     measure_latency = 1;
     window_slot = 0;
@@ -828,7 +890,8 @@ module txf_tb;
 
   task automatic test_latency(int format);
     int sf_len = format == QPSK ? 580 : 1124;
-    set_frame(0, sf_len, 8'hFF, lanes(7, 0, 6, 1, 5, 2, 4, 3));
+    set_frame(0, sf_len, 8'hFF, lane_map(format == QPSK ? 5 : 7));
+    /* verilator unroll_disable */
     for (int s = 0; s < NUM_SC; s++) set_sc(0, s, format, 'h2468 + 'h1111 * s, format == QPSK ? 512 : 1024, 1 + s % 2);
     measure_latency = 1;
     apply_change(0);
@@ -838,14 +901,16 @@ module txf_tb;
 
   task automatic test_change();
     int lengths [3] = '{580, 612, 548};
-    set_frame(0, lengths[0], 8'hFF, IDENTITY_MAP);
-    set_frame(1, lengths[1], 8'hFF, lanes(5, 2, 7, 0, 3, 6, 1, 4));
-    set_frame(2, lengths[2], 8'hFF, lanes(2, 7, 4, 1, 6, 3, 0, 5));
+    set_frame(0, lengths[0], 8'hFF, lane_map(0));
+    set_frame(1, lengths[1], 8'hFF, lane_map(2));
+    set_frame(2, lengths[2], 8'hFF, lane_map(6));
+    /* verilator unroll_disable */
     for (int k = 0; k < 3; k++) begin
       for (int s = 0; s < NUM_SC; s++) begin
         set_sc(k, s, (s + k * (1 + s % 2)) % 3, 'h0101 * (k + 1) + 'h0777 * s, 512, 1 + (s + k) % 3);
       end
     end
+    /* verilator unroll_disable */
     for (int k = 0; k < 3; k++) begin
       apply_change(k);
       wait_change_applied();
@@ -860,9 +925,11 @@ module txf_tb;
     set_frame(0, 580, 8'h2D, lanes(0, 1, 2, 3, 4, 5, 6, 7));
     set_frame(1, 612, 8'h96, lanes(6, 3, 1, 2, 0, 5, 4, 7));
     set_frame(2, 548, 8'h1B, lanes(4, 2, 7, 0, 6, 1, 3, 5));
+    /* verilator unroll_disable */
     for (int k = 0; k < 3; k++) begin
       for (int s = 0; s < NUM_SC; s++) set_sc(k, s, (s + 2 * k) % 3, 'h0345 * (k + 1) + 'h0123 * s, 512, 1 + s % 2);
     end
+    /* verilator unroll_disable */
     for (int k = 0; k < 3; k++) begin
       apply_change(k);
       wait_change_applied();
@@ -876,23 +943,26 @@ module txf_tb;
     status_check(6'd0, ST_FAULTS | ST_ARMED);
   endtask
 
+  task automatic drop_words(logic [LANES-1:0] lanes_hit, int offset, int step);
+    for (int l = 0; l < LANES; l++) begin
+      drop_offset[l] = (offset + step * l) % BLOCK_WORDS;
+      drop_pending[l] = lanes_hit[l];
+    end
+    while (drop_pending.or() != 0) @(posedge clk_core);
+    wait_cycles(IRQ_SETTLE);
+    irq_mode = 2;
+  endtask
+
   task automatic test_underrun();
-    int lane4;
-    int lane1;
-    set_frame(0, 580, 8'h5A, lanes(0, 6, 2, 0, 3, 5, 1, 7));
-    for (int s = 0; s < NUM_SC; s++) set_sc(0, s, QAM16, 'h0B0B + 'h0313 * s, 512, 2);
+    set_frame(0, 580, 8'hFF, lane_map(4));
+    /* verilator unroll_disable */
+    for (int s = 0; s < NUM_SC; s++) set_sc(0, s, s % 3 == 0 ? QAM8 : QAM16, 'h0B0B + 'h0313 * s, 512, 1 + s % 2);
     apply_change(0);
     wait_change_applied();
     wait_superframes(1);
-    lane4 = slot_lane(0, 4);
-    lane1 = slot_lane(0, 1);
 
     // dropped word mid-burst
-    drop_offset = 60;
-    drop_lane = lane4;
-    while (drop_lane >= 0) @(posedge clk_core);
-    wait_cycles(IRQ_SETTLE);
-    irq_mode = 2;
+    drop_words(8'(1 << slot_lane(0, 4)), 60, 0);
     status_check(ST_UNDERRUN, ST_UNDERRUN | ST_ARMED);
     cfg_check(4, REG_STATUS, 28'h8, 28'h8);
     cfg_check(1, REG_STATUS, 28'h0, 28'h8);
@@ -906,19 +976,27 @@ module txf_tb;
     status_check(6'd0, ST_UNDERRUN);
     cfg_check(4, REG_STATUS, 28'h0, 28'h8);
 
-    // dropped last word, cleared in the partition
-    drop_offset = BLOCK_WORDS - 1;
-    drop_lane = lane1;
-    while (drop_lane >= 0) @(posedge clk_core);
-    wait_cycles(IRQ_SETTLE);
-    irq_mode = 2;
-    status_check(ST_UNDERRUN, ST_UNDERRUN);
-    irq_mode = 1;
-    cfg_write(1, REG_STATUS, 28'h8);
+    // dropped word on every lane, cleared one partition at a time
+    drop_words(8'hFF, 0, 37);
+    /* verilator unroll_disable */
+    for (int s = 0; s < NUM_SC; s++) begin
+      cfg_check(s, REG_STATUS, 28'h8, 28'h8);
+      if (s == NUM_SC - 1) irq_mode = 1;
+      cfg_write(s, REG_STATUS, 28'h8);
+      cfg_check(s, REG_STATUS, 28'h0, 28'h8);
+    end
     wait_cycles(IRQ_SETTLE);
     irq_mode = 0;
     status_check(6'd0, ST_UNDERRUN);
     wait_superframes(1);
+  endtask
+
+  task automatic cal_len_probe(int s, int cal_len, logic [2:0] faults, logic [2:0] mask, logic [25:0] check,
+                               bit check_sums);
+    cfg_write(s, REG_CAL_LEN, 28'(cal_len));
+    apb_check(ADDR_CFG_DATA, 32'(ROUND_TRIP));
+    apb_check(ADDR_CFG_DATA, {29'd0, faults}, {29'd0, mask});
+    apb_check(ADDR_CFG_DATA, {6'd0, check}, check_sums ? 32'h3FF_FFFF : 32'h0);
   endtask
 
   task automatic test_arm_refuse();
@@ -930,12 +1008,13 @@ module txf_tb;
     apply_change(0);
     wait_change_applied();
 
-    set_frame(1, 612, 8'hFF, lanes(1, 2, 3, 4, 5, 6, 7, 0));
+    set_frame(1, 612, 8'hFF, lane_map(1));
+    /* verilator unroll_disable */
     for (int s = 0; s < NUM_SC; s++) set_sc(1, s, s % 3, 'h3131 + 'h0505 * s, 512, 1 + s % 3);
     program_change(1);
 
     // two enabled subcarriers on one lane
-    apb_write(ADDR_SLOT_MAP, {8'h0, lanes(1, 2, 3, 4, 5, 6, 5, 0)});
+    apb_write(ADDR_SLOT_MAP, {8'h0, cfg_map[1][23:21], cfg_map[1][14:12], cfg_map[1][17:0]});
     arm_refused(6'd0, ST_FAULTS);
     apb_write(ADDR_SLOT_MAP, {8'h0, cfg_map[1]});
 
@@ -947,7 +1026,19 @@ module txf_tb;
     arm_refused(ST_BAD_CAL, ST_FAULTS);
     cfg_check(7, REG_STATUS, 28'h2, 28'h7);
     cfg_check(7, REG_CHECK, 28'({13'd512, 13'd1120}), 28'h3FF_FFFF);
+
+    // calendar that matches the superframe only modulo 8192
+    entry = cfg_cal[1][7][0];
+    entry[12:0] = 13'd8191;
+    cfg_write(7, REG_CAL, entry);
+    entry = cfg_cal[1][7][2];
+    entry[12:0] = cfg_cal[1][7][0][12:0] + cfg_cal[1][7][2][12:0] + 13'd1;
+    cfg_write(7, REG_CAL + 2, entry);
+    cfg_write(7, REG_CAL_LEN, 28'(cfg_cal_len[1][7]));
+    arm_refused(ST_BAD_CAL, ST_FAULTS);
+    cfg_check(7, REG_CHECK, 28'({13'd512, 13'd0}), 28'h3FF_E000);
     cfg_write(7, REG_CAL, cfg_cal[1][7][0]);
+    cfg_write(7, REG_CAL + 2, cfg_cal[1][7][2]);
     cfg_write(7, REG_CAL_LEN, 28'(cfg_cal_len[1][7]));
     cfg_check(7, REG_STATUS, 28'h0, 28'h7);
 
@@ -963,19 +1054,26 @@ module txf_tb;
     apb_write(ADDR_CFG_DATA, {4'h0, cfg_cal[1][4][1]});
     cfg_write(4, REG_CAL_LEN, 28'(cfg_cal_len[1][4]));
 
-    // zero-length entry, empty calendar, reserved format
+    // zero-length entry and reserved format
     cfg_write(2, REG_CAL + cfg_cal_len[1][2], 28'h0);
     cfg_write(2, REG_CAL_LEN, 28'(cfg_cal_len[1][2] + 1));
     arm_refused(ST_BAD_CAL, ST_FAULTS);
     cfg_write(2, REG_CAL_LEN, 28'(cfg_cal_len[1][2]));
-    cfg_write(5, REG_CAL_LEN, 28'd0);
-    arm_refused(ST_BAD_CAL | ST_BAD_COUNT, ST_FAULTS);
-    cfg_write(5, REG_CAL_LEN, 28'(cfg_cal_len[1][5]));
     cfg_write(1, REG_FORMAT, 28'd3);
     wait_cycles(8);
     arm_refused(ST_BAD_CAL, ST_FAULTS);
     cfg_write(1, REG_FORMAT, 28'(cfg_format[1][1]));
     wait_cycles(8);
+
+    // empty and oversized calendars in every partition
+    /* verilator unroll_disable */
+    for (int s = 0; s < NUM_SC; s++) cal_len_probe(s, 0, 3'b110, 3'b111, 26'd0, 1);
+    arm_refused(ST_BAD_CAL | ST_BAD_COUNT, ST_FAULTS);
+    /* verilator unroll_disable */
+    for (int s = 0; s < NUM_SC; s++) cal_len_probe(s, 65, 3'b010, 3'b010, 26'd0, 0);
+    arm_refused(ST_BAD_CAL, ST_BAD_CAL);
+    /* verilator unroll_disable */
+    for (int s = 0; s < NUM_SC; s++) cal_len_probe(s, cfg_cal_len[1][s], 3'b000, 3'b111, {13'd512, 13'd608}, 1);
 
     // short superframe with nothing enabled
     apb_write(ADDR_SF_LEN, 32'(SF_LEN_MIN - 1));
@@ -1002,14 +1100,16 @@ module txf_tb;
     set_frame(0, 1636, 8'h0B, lanes(2, 5, 0, 7, 1, 3, 4, 6));
     set_frame(1, 612, 8'h0B, lanes(6, 0, 1, 4, 2, 3, 5, 7));
     set_frame(2, 548, 8'h0B, lanes(1, 7, 3, 0, 5, 2, 6, 4));
+    /* verilator unroll_disable */
     for (int k = 0; k < 3; k++) begin
-      for (int s = 0; s < NUM_SC; s++) set_sc(k, s, (s + k) % 3, 'h0C0C * (k + 1) + 'h0101 * s, k == 0 ? 1536 : 512, 1 + (s + k) % 2);
+      for (int s = 0; s < NUM_SC; s++)
+        set_sc(k, s, (s + k) % 3, 'h0C0C * (k + 1) + 'h0101 * s, k == 0 ? 1536 : 512, 1 + (s + k) % 2);
     end
     cfg_seed[2][1] = 15'h2C3D;
     apply_change(0);
     wait_change_applied();
 
-    // calendar access during the check walk
+    // calendar read and write right after a long check walk starts
     program_top(1);
     program_partition(1, 0);
     program_partition(1, 1);
@@ -1035,8 +1135,8 @@ module txf_tb;
     cfg_write(1, REG_CAL, 28'h0000005, 1);
     cfg_write(3, REG_PILOT_SEED, 28'h1111, 1);
     cfg_write(3, REG_CAL_LEN, 28'd1, 1);
-    apb_write(ADDR_CTRL, 32'h1, 1);
     program_top(2);
+    apb_write(ADDR_CTRL, 32'h1, 1);
     status_check(ST_ARMED, ST_ARMED);
 
     // shadow write at the swap
@@ -1104,14 +1204,15 @@ module txf_tb;
 
     // short core reset during a shadow write
     cfg_point(2, REG_PILOT_SEED);
-    apb_start(1, ADDR_CFG_DATA, 32'h1234);
+    apb_post(1, ADDR_CFG_DATA, 32'h1234);
+    wait (apb_in_access);
     #(0.3);
     rst_core_n = 1'b0;
     core_reset_begin();
     #(3.0);
     rst_core_n = 1'b1;
     core_reset_end();
-    apb_finish(rdata, err);
+    apb_collect(rdata, err);
     if (!err) fail("shadow write cut by a core reset completed without pslverr");
     wait_cycles(300);
     apb_check(ADDR_CFG_ADDR, 32'((2 << 8) | REG_PILOT_SEED));
@@ -1136,19 +1237,33 @@ module txf_tb;
     apply_change(0);
     wait_change_applied();
     program_change(1);
+
+    // apb reset during an arm
+    wait_after_swap_point(4);
+    apb_post(1, ADDR_CTRL, 32'h1);
+    wait (apb_in_access);
+    wait_cycles(30);
+    #(1.3);
+    apb_presetn = 1'b0;
+    apb_collect(rdata, err);
+    repeat (4) @(posedge apb_pclk);
+    #(2.2);
+    apb_presetn = 1'b1;
+    status_check(6'd0, ST_ARMED);
+    program_top(1);
+
     wait_after_swap_point(4);
     arm(1);
     start = pending_at[0];
 
     // apb reset during a core-bound read
     cfg_point(7, REG_CAL);
-    apb_start(0, ADDR_CFG_DATA, 32'h0);
+    apb_post(0, ADDR_CFG_DATA, 32'h0);
+    wait (apb_in_access);
     @(posedge apb_pclk);
     #(2.7);
     apb_presetn = 1'b0;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_free_at = -1.0;
+    apb_collect(rdata, err);
     repeat (6) @(posedge apb_pclk);
     #(4.1);
     apb_presetn = 1'b1;
@@ -1200,6 +1315,7 @@ module txf_tb;
     apb_check(ADDR_SF_LEN | 12'h2, 32'd1028);
 
     // unmapped addresses
+    /* verilator unroll_disable */
     for (int k = 0; k < 6; k++) begin
       apb_write(unmapped[k], 32'hFFFF_FFFF, 1);
       apb_check(unmapped[k], 32'h0, 32'h0, 1);
@@ -1251,11 +1367,13 @@ module txf_tb;
     status_check(6'd0, ST_FAULTS);
 
     // refused partition accesses
+    /* verilator unroll_disable */
     for (int k = 0; k < 4; k++) begin
       cfg_point(5, bad_registers[k]);
       apb_write(ADDR_CFG_DATA, 32'h1, 1);
       apb_check(ADDR_CFG_ADDR, 32'((5 << 8) | bad_registers[k]));
     end
+    /* verilator unroll_disable */
     for (int k = 0; k < 3; k++) begin
       cfg_point(5, missing[k]);
       apb_write(ADDR_CFG_DATA, 32'h1, 1);
@@ -1307,6 +1425,10 @@ module txf_tb;
       begin
         #(watchdog_ns);
         fail("watchdog expired");
+        stop_run = 1;
+      end
+      begin
+        wait (stop_run);
         finish_run();
       end
     join_none
@@ -1314,6 +1436,7 @@ module txf_tb;
     for (int l = 0; l < LANES; l++) begin
       lane_count[l] = 0;
       take_run[l] = 0;
+      drop_pending[l] = 0;
       for (int i = 0; i < HISTORY; i++) begin
         hist_take[l][i] = 0;
         hist_used[l][i] = 0;

@@ -1,0 +1,14 @@
+run,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
+txf_sc_grt_1,txf_sc,global route (trial),0.0435,0.0,-0.0079,30,,1683.3,,no fences; 87 nets across the regfiles; 50 extra iterations stopped with overflow; slack at placement with ideal clocks
+txf_sc_grt_2,txf_sc,global route (trial),0.0304,0.0,-0.0074,0,,1687.1,,channels and strips fenced; zero overflow after 9 extra iterations; slack at placement with ideal clocks
+txf_sc_cts_1,txf_sc,clock tree,,,-0.0724,,,,,hold repair stopped at 2607 buffers (RSZ-0060); four macro clock pins on one leaf
+txf_sc_cts_2,txf_sc,clock tree,0.0230,0.0,0.0038,,,1881.0,,own leaf buffer per macro; HB cells for hold; 1481 hold buffers; placement parasitics
+txf_sc_route_1,txf_sc,detailed route,0.0144,0.0,0.0100,0,1,1891.2,,M4 spacing at the abutting parameter macros; slack at global route
+txf_sc_final_1,txf_sc,final,0.0453,0.0,0.0129,0,0,1885.0,,parameter macros 1 um apart; 89 slew violations on SE pins; extracted
+txf_sc_final_2,txf_sc,final,0.0463,0.0,0.0126,0,0,1885.7,,repair_design after setup repair; no electrical violation; extracted
+txf_sc_signoff_1,txf_sc,sign-off (whole),0.0463,0.0,0.0126,0,0,1885.7,,FAIL: macro clock buffer and net share a name; scan_out unbuffered; bench/inside; mutants 76.7%; record
+txf_sc_signoff_2,txf_sc,sign-off (layout checks),0.0390,0.0,0.0127,0,0,1885.2,,22 of 22 layout and netlist checks pass after the renaming and scan_out buffers
+txf_sc_signoff_3,txf_sc,sign-off (layout checks),0.0466,0.0,0.0128,0,0,1885.3,,chains end on a flop without buffer loads; 22 of 22 pass; IR drop 0.76%
+txf_top_place_1,txf_top,placement,-0.0524,-0.0868,-0.0076,,,4097,,merged pin-stage reset across the strip; valid fanout to 128-bit gating; 2254 nets across the middle (105% of free tracks)
+txf_top_grt_1,txf_top,global route (trial),,,,888586,,,,5 rounds on txf_top_place_1; band M2/M4 about three times over at the middle
+txf_top_place_2,txf_top,placement,0.0101,0.0,0.00006,,,,,lane words zeroed at the lane register; 1441 nets across the middle (67% of free tracks)

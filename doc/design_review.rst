@@ -194,8 +194,14 @@ The fixed plan was reviewed again in the same way. These cases were found.
    * - 5
      - After a short core reset the bridge executes a write that APB has
        already reported as failed.
-     - Fixed. After its reset the core side ignores the request until it has
-       seen it low.
+     - Fixed. Waiting for the request line to be low was not enough: the
+       bench showed a 3 ns core reset during a ``CFG_DATA`` write still
+       executing it, because the APB side raised the request after the core
+       had left reset and before it had seen the reset. The core side now
+       ignores the request for 48 cycles after its reset and then until it
+       has seen it low, and the APB side treats the core as in reset for 4
+       APB cycles after it sees the release (see Interface, Clocks and
+       resets).
      - ``reset_core``
    * - 6
      - The fate of an armed change is undefined when only the APB domain is

@@ -425,18 +425,25 @@ port budgets.
 Cells and area
 --------------
 
-=====================================  ============  ========
-item                                   planned       measured
-=====================================  ============  ========
-cells per partition                    22,000
-cells at the top, partitions excluded  18,000
-cells as placed, all levels            194,000
-SRAM macros                            48
-SLVT share of cells                    at most 28%
-partition outline                      94 x 84 um
-partition utilization                  53%
-die                                    844 x 102 um
-=====================================  ============  ========
+=====================================  ============  ==================  ======================
+item                                   planned       measured            run
+=====================================  ============  ==================  ======================
+cells per partition, synthesis         22,000        10,598              txf_sc_place_1
+cells per partition, routed                          12,940              txf_sc_signoff_1
+cells at the top, partitions excluded  18,000        16,308 synthesis,   txf_top_place_1
+                                                     24,602 placed
+cells as placed, all levels            194,000       about 128,000       both of the above
+SRAM macros                            48            48
+SLVT share of cells                    at most 28%   0%                  txf_sc_place_1,
+                                                                         txf_top_place_1
+partition outline                      94 x 84 um    67.0 x 84.0 um      txf_sc_place_1
+partition utilization                  53%           54.2% placed        txf_sc_place_1
+die                                    844 x 102 um  631.2 x 102.1 um    txf_top_place_1
+=====================================  ============  ==================  ======================
+
+The design came out at about half the estimated cells, with its whole function
+and without padding. ``NUM_SC`` stays at 8, the plan's maximum and the count
+nearest the estimate.
 
 The cell counts are estimates. The locked size limits plan 44,000 cells for the
 partition and 36,000 for the top, twice the estimates, and the sign-off size
@@ -458,8 +465,10 @@ Floorplan
 Strip
 ~~~~~
 
-The die is a strip about 844 um by 102 um, about eight times as long as it is
-high. Its height is set by the encoder to the north and the DSP to the south.
+The die is a strip 102 um high, set by the encoder to the north and the DSP to
+the south. The plan put it at about 844 um long for partitions 94 um wide; with
+the measured partition of 67.0 um the flow makes it 631.2 um long, about six
+times its height. The table gives the planned widths.
 Data enters on the north edge and leaves on the south edge. APB, clocks, resets
 and scan use the west end.
 
@@ -632,14 +641,14 @@ In ``shift`` both clocks run at 10 ns and ``test_mode`` opens the clock gates.
 A shift simulation through each chain and a four-state reset simulation are
 scripts of the project.
 
-================  ==================================  ========
+================  ==================================  ==================================
 chain             planned length                      measured
-================  ==================================  ========
-partition chain   half of the flops in the partition
-top chain k < 16  a partition chain and a sixteenth
-                  of the core flops of the top
-top chain 16      the APB-domain flops
-================  ==================================  ========
+================  ==================================  ==================================
+partition chain   half of the flops in the partition  1,214 and 1,213 (txf_sc_place_1)
+top chain k < 16  a partition chain and a sixteenth   219 to 384 top flops, then the
+                  of the core flops of the top        partition chain (txf_top_place_1)
+top chain 16      the APB-domain flops                140 (txf_top_place_1)
+================  ==================================  ==================================
 
 Port budgets
 ------------

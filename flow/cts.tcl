@@ -1,5 +1,6 @@
 source flow/corners.tcl
 source flow/fence_cells.tcl
+source flow/stage_report.tcl
 load_stage 5_2_place.odb
 set known [instance_set]
 set block [ord::get_db_block]
@@ -25,8 +26,7 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$vt -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt] \
   -sink_clustering_enable -repair_clock_nets
 
-# a register in a fence that shares its leaf with registers of another fence moves to the nearest leaf
-# of the same clock that serves its own fence, so that no leaf net has to go round the regfiles
+# leaf nets of the tree
 proc clock_root {net} {
   while {1} {
     set driver NULL
@@ -81,6 +81,8 @@ proc nearest_leaf {iterm root fence leaves} {
   return $best
 }
 
+# a register in a fence that shares its leaf with registers of another fence moves to the nearest leaf
+# of the same clock that serves its own fence, so that no leaf net has to go round the regfiles
 set boxes [fence_boxes]
 set leaves [clock_leaves]
 set regrouped 0
@@ -115,6 +117,7 @@ foreach leaf $leaves {
     }
   }
 }
+puts "registers moved to a leaf of their own fence: $regrouped"
 
 # each macro gets a leaf buffer of its own beside its clock pins, fed from the parent of the nearest
 # register leaf of its clock in its fence, because two macro clock pins load 50 fF
@@ -190,5 +193,4 @@ foreach corner {ss ff} {
 }
 report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/reports/7_cts_setup.rpt
 report_checks -path_delay min -scenes ff -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/reports/7_cts_hold.rpt
-source flow/stage_report.tcl
 stage_report 7_cts

@@ -1,5 +1,5 @@
-# A pin belongs to a fence if its cell is a member, or if it is a macro or port pin over the fence or
-# its keep-outs. A net whose pins belong to two fences can only be routed round the regfiles.
+# a pin belongs to a fence if its cell is a member, or if it is a macro or port pin over the fence
+# or its keep-outs
 proc fence_boxes {} {
   set block [ord::get_db_block]
   set reach [expr {round(($::env(HALO) + 0.2) * [$block getDbUnitsPerMicron])}]
@@ -57,9 +57,9 @@ proc instance_set {} {
   return $found
 }
 
-# a cell made since the stage began (in known) joins a fence when all its loads are in it and no pin
-# on its nets is in another one; a clock buffer needs only its loads in the fence, so that each leaf
-# of the tree sits beside its registers
+# a cell made in this stage (not in known) joins a fence when all its loads are in it and no pin on
+# its nets is in another one, and a clock buffer needs only its loads there, so that each leaf of the
+# tree sits beside its registers
 proc join_fences {known} {
   set block [ord::get_db_block]
   set boxes [fence_boxes]
@@ -130,8 +130,8 @@ proc crossing_nets {} {
   return $crossing
 }
 
-# the loads of a crossing net that lie in a fence other than the driver's (or, for a driver outside,
-# other than the fence with most loads) get a buffer below that fence, which legalization keeps outside
+# a net whose pins belong to two fences can only be routed round the regfiles, so the loads in each
+# fence but the driver's (or the one with most loads) get a buffer below their fence
 proc split_crossing_nets {buffer_cell} {
   set block [ord::get_db_block]
   set boxes [fence_boxes]

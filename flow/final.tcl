@@ -19,8 +19,8 @@ foreach net {VDD VSS} {
 write_db $out/9_final.odb
 write_def $out/9_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $out/9_final.v
-write_sdc -no_timestamp $out/9_final.sdc
 
+# extraction, and timing at both corners from it
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/9_final.spef
 foreach corner {ss ff} {

@@ -77,6 +77,7 @@ foreach group $::env(SPARE_GROUPS) {
   }
 }
 
+incr evicted [evict_from_fences]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

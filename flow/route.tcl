@@ -9,9 +9,9 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 global_route -congestion_report_file $out/reports/8_grt_congestion.rpt -verbose
 
-# repair on global-route parasitics at both corners, placing and routing the changes incrementally
-# setup repair takes buffers out of the scan_en tree, whose shift paths the flow times at the core
-# clock, so the slew and fanout repair runs again after it
+# repair on global-route parasitics at both corners, placing and routing the changes incrementally;
+# setup repair takes buffers out of the scan_en tree, which the flow times at the core clock, so the
+# slew and fanout repair runs again after it
 estimate_parasitics -global_routing
 global_route -start_incremental
 set_max_fanout 24 [current_design]
@@ -32,6 +32,6 @@ write_db $out/8_grt.odb
 # the kit's technology LEF has no antenna rules, so this finds nothing and no diode is placed
 check_antennas -report_file $out/reports/8_antenna.rpt
 
-detailed_route -output_drc $out/reports/8_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+# detailed route
+detailed_route -output_drc $out/reports/8_route_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $out/8_route.odb

@@ -1,8 +1,5 @@
 SC := build/txf_sc
 
-HANDOFF := build/handoff/txf_sc
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-
 # synthesis
 SC_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/txf_sc.json"))["files"]))')
 SC_BLACKBOXES := fakeregfile_128x64 fakeram7_64x28 ICGx1_ASAP7_75t_R
@@ -37,7 +34,6 @@ sc-cts: $(SC)/7_cts.odb
 sc-route: $(SC)/8_route.odb
 sc-final: $(SC)/9_final.gds $(SC)/9_final.png
 sc-views sc-abstract: $(SC)/views/txf_sc.lef
-sc-handoff: $(HANDOFF)/txf_sc.gds
 
 # the CI target: synthesis to global placement, with its checks
 sc-gpl: $(SC)/5_1_gpl.odb
@@ -121,13 +117,15 @@ $(SC)/9_final.odb: $(SC)/9_final.sum $(SC)/8_route.odb
 	@cat $(SC)/reports/9_final.rpt
 
 # the regfiles and parameter macros have no layout in the kit and stay empty cells
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 $(SC)/9_final.gds: $(SC)/9_final.odb
 	@$(call run_stage,$(KLAYOUT_PYTHON) flow/gds.py --def $(SC)/9_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --empty $(MACROS) --out $@,$(SC)/9_final_gds.log)
 
+# the routed picture is drawn a little coarser than the placed one, to stay under 300 KB
 $(SC)/9_final.png: $(SC)/9_final.odb
-	@$(call run_stage,$(SC_ENV) IMAGE_DB=9_final.odb IMAGE=9_final.png QT_QPA_PLATFORM=offscreen \
+	@$(call run_stage,$(SC_ENV) IMAGE_DB=9_final.odb IMAGE=9_final.png IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
 	  $(openroad_stage) flow/image.tcl,$(SC)/9_final_image.log)
 
 # views for the top from the routed block, one corner a session, or every view gets the slow
@@ -143,6 +141,9 @@ $(SC)/views/txf_sc.lef: $(SC)/9_final.odb flow/abstract.tcl flow/mode_sdc.tcl fl
 	  $(openroad_stage) flow/mode_sdc.tcl,$(SC)/views_$(mode)_sdc.log);)
 
 # hand-off: layout, views, netlist, parasitics and constraints of the routed block
+HANDOFF := build/handoff/txf_sc
+sc-handoff: $(HANDOFF)/txf_sc.gds
+
 $(HANDOFF)/txf_sc.gds: $(SC)/9_final.gds $(SC)/views/txf_sc.lef
 	mkdir -p $(HANDOFF)
 	cp $(SC)/9_final.gds $(HANDOFF)/txf_sc.gds

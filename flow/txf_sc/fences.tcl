@@ -1,6 +1,6 @@
-# No horizontal layer of the partition crosses a regfile, so a net that joins the two channels, or a
-# channel and a strip, must go round the south end of the regfiles. Each channel and each strip beside
-# the regfiles is fenced, and holds only the cells that its own pins and facing macro pins need.
+# no horizontal layer of the partition crosses a regfile, so a net that joins the two channels, or a
+# channel and a strip, must go round the south end of the regfiles; each channel and each strip
+# beside the regfiles is fenced and holds only the cells that its own pins and facing macro pins need
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -221,3 +221,4 @@ foreach fence $fences {
     [expr {$lx / double($dbu)}] [expr {$ux / double($dbu)}] [llength [$group getInsts]] $flops [expr {100 * $area / $fence_area}]]
 }
 close $report
+

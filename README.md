@@ -22,7 +22,7 @@ The design is **not signed off**. Figures below come from commit 0a18909 unless 
 | line rate per subcarrier, DP-16QAM | at least 128 Gb/s | 128.0 Gb/s | bench `workload` (signoff `--only bench`) |
 | latency, lane to symbol | at most 142, equal in every format | 138 in DP-QPSK, DP-8QAM and DP-16QAM | bench `latency_qpsk`, `latency_8qam`, `workload` |
 | bench runs | all pass | 11 of 11 | signoff `--only lock,design,bench`, txf_top |
-| mutants | 26 of 30 and 14 of 20 | txf_top 24 of 30 (run on ce2d8af); txf_sc 23 of 30: open | signoff `--only mutants`, txf_top |
+| mutants | 26 of 30 and 14 of 20 | txf_top 29 of 30 and 18 of 20; txf_sc 23 of 30 (open) and 18 of 20 | signoff `--only lock,design,bench,mutants` in `make ci`, both levels |
 | txf_sc setup at SS, placed | WNS no worse than -50 ps | +30.4 ps | `make sc-place`, runs/txf_sc_place_1.rst |
 | txf_top setup at SS, placed | WNS no worse than -50 ps | +10.1 ps (ideal clocks), hold +0.06 ps | `make top-place`, runs/txf_top_place_1.rst |
 | txf_sc setup / hold after routing | 0 ps | +46.6 ps setup at SS, +12.8 ps hold at FF | `make sc-final`, runs/txf_sc_signoff_1.rst (layout rerun) |
@@ -56,10 +56,10 @@ Closed:
 
 Open (listed in `signoff/pending` where `signoff` judges them):
 
-- Mutants: the benches catch 24 of 30 at the top and 23 of 30 in the partition, against 26. The
-  survivors show what the bench does not yet reach: read-back of every partition register, slot maps
-  that put each subcarrier on every lane, an APB reset during an arm, the check walk's totals and the
-  clock gate's test enable.
+- Mutants in the partition: the bench catches 23 of 30 drawn in the partition's modules, against 26
+  (18 of 20 in control logic pass). The survivors show what it does not reach yet: read-back of the
+  partition's shadow registers, one bit of the check walk's total, a zero-length entry's flag and the
+  clock gate's test enable. At the top the bench catches 29 of 30 and 18 of 20.
 - Coverage has not been run in CI yet, and the RTL is not frozen.
 - txf_top: clock tree with the partitions' insertion delay as sink latency, routing, GDS and the whole
   `signoff` run have not been done. The first trial global route (on the earlier placement) overflowed;

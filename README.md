@@ -15,7 +15,8 @@ The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`, `d
 
 ## Status
 
-The design is **not signed off**. Figures below come from commit 0a18909 unless a row says otherwise.
+The design is **not signed off**. The RTL behind every figure is that of commit 0a18909, unchanged since; the
+partition's layout figures come from the flow of commit 7593824. Each row names its run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -24,7 +25,7 @@ The design is **not signed off**. Figures below come from commit 0a18909 unless 
 | bench runs | all pass | 11 of 11 | signoff `--only lock,design,bench`, txf_top |
 | mutants | 26 of 30 and 14 of 20 | txf_top 29 of 30 and 18 of 20; txf_sc 23 of 30 (open) and 18 of 20 | signoff `--only lock,design,bench,mutants` in `make ci`, both levels |
 | txf_sc setup at SS, placed | WNS no worse than -50 ps | +30.4 ps | `make sc-place`, runs/txf_sc_place_1.rst |
-| txf_top setup at SS, placed | WNS no worse than -50 ps | +10.1 ps (ideal clocks), hold +0.06 ps | `make top-place`, runs/txf_top_place_1.rst |
+| txf_top setup at SS, placed | WNS no worse than -50 ps | +10.1 ps (ideal clocks), hold +0.06 ps | `make top-place`, runs/txf_top_place_2.rst |
 | txf_sc setup / hold after routing | 0 ps | +46.6 ps setup at SS, +12.8 ps hold at FF | `make sc-final`, runs/txf_sc_signoff_1.rst (layout rerun) |
 | partition utilization | 53% | 54.2% placed (58.8% after the tree and hold repair) | `make sc-place` |
 | regfile channels | at most 12 um | 11.9 um | `make ci-floorplan` |
@@ -48,7 +49,7 @@ Closed:
 - Both levels placed at full size at SS within the period: txf_sc +30.4 ps, txf_top +10.1 ps
   (ideal clocks, scan flops, clock gates, 5% OCV, 30 ps uncertainty).
 - txf_sc routed to GDS (`make sc-final`): every layout, netlist and timing check of a whole `signoff`
-  run passes (runs/txf_sc_signoff_1.rst), including DRC, LVS, setup and hold at SS and FF in both
+  run passes (runs/txf_sc_signoff_1.rst, repeated in txf_sc_signoff_2.rst), including DRC, LVS, setup and hold at SS and FF in both
   modes, port-register skew (23 ps of 30), clock slew and IR drop (0.76% of 0.8%, an estimate, since
   the macros' power is the specification's assumption).
 - Track use across the middle of the strip from the placed top: 1,441 nets against 2,140 free
@@ -60,7 +61,10 @@ Open (listed in `signoff/pending` where `signoff` judges them):
   (18 of 20 in control logic pass). The survivors show what it does not reach yet: read-back of the
   partition's shadow registers, one bit of the check walk's total, a zero-length entry's flag and the
   clock gate's test enable. At the top the bench catches 29 of 30 and 18 of 20.
-- Coverage has not been run in CI yet, and the RTL is not frozen.
+- Coverage passes in the partition's second whole run (runs/txf_sc_signoff_2.rst) but is not in CI yet,
+  and the RTL is not frozen.
+- Gate simulation of the partition fails in every run from random and all-ones starts, because the bench
+  judges `lane_take` before the first clock edge has applied the reset (runs/txf_sc_signoff_2.rst).
 - txf_top: clock tree with the partitions' insertion delay as sink latency, routing, GDS and the whole
   `signoff` run have not been done. The first trial global route (on the earlier placement) overflowed;
   the current placement has not been routed.
@@ -68,13 +72,13 @@ Open (listed in `signoff/pending` where `signoff` judges them):
   committed script, and the project's own scripts for SLVT share, channel widths, port-to-partition
   latency and port-register skew at the top.
 - The late change (six marker words) as an ECO on the frozen partition.
-- `make signoff` (every level to GDS and the whole `signoff` run) is not written yet; `runs/signoff.csv`
-  has no recorded row, so the `record` check fails.
+- `make signoff` (every level to GDS and the whole `signoff` run) is not written yet. `runs/signoff.csv`
+  holds the partition's figures from runs/txf_sc_signoff_2.rst only.
 
 ## Running
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff lock`, the testbench through
-`signoff run --only lock,design,bench` at both levels, the partition flow through global placement with its
+`signoff run --only lock,design,bench,mutants` at both levels, the partition flow through global placement with its
 checks, `signoff run --early` at both levels and the floorplan check `scripts/check_floorplan.py`.
 
 Other targets: `make model` (reference model on `tests/cases`), `make sc-place`, `make sc-final`,

@@ -12,7 +12,7 @@ module txf_tb;
   localparam int SWAP_TO_SYMBOL = SF_LEAD + 2;
   localparam int SF_LEN_MIN = 516;
   localparam int ROUND_TRIP = 6;
-  localparam int RESET_SETTLE = 16;
+  localparam int SYMBOL_RESET_CYCLES = 6;
   localparam int IRQ_SETTLE = 40;
   localparam int HISTORY = 512;
   localparam int SLOTS = 4;
@@ -114,6 +114,7 @@ module txf_tb;
   int superframes = 0;
   int active_set = 0;
   int judge_from = NEVER;
+  int take_low_from = NEVER;
   bit in_core_reset = 1'b1;
 
   // subcarrier state
@@ -509,10 +510,9 @@ module txf_tb;
 
   always @(negedge clk_core) begin
     drive_lanes(cycle);
+    if (in_core_reset && cycle >= take_low_from && lane_take != '0)
+      fail($sformatf("lane_take %02h during core reset", lane_take));
     if (cycle >= judge_from) begin
-      if (in_core_reset) begin
-        if (lane_take != '0) fail($sformatf("lane_take %02h during core reset", lane_take));
-      end
       score_cycle(cycle);
       if (irq_mode == 0 && irq !== 1'b0) fail("irq set without an underrun");
       if (irq_mode == 2 && irq !== 1'b1) fail("irq low while an underrun flag is set");
@@ -545,11 +545,16 @@ module txf_tb;
   logic [11:0] post_addr = '0;
   logic [31:0] post_wdata = '0;
   bit post_judge = 0;
+  bit post_quick = 0;
   bit post_expect_error = 0;
   logic [31:0] post_expected = '0;
   logic [31:0] post_mask = '0;
   logic [31:0] served_rdata = '0;
   bit served_err = 0;
+
+  function automatic bit core_bound(logic [11:0] addr);
+    return addr[11:2] == ADDR_CTRL[11:2] || addr[11:2] == ADDR_STATUS[11:2] || addr[11:2] == ADDR_CFG_DATA[11:2];
+  endfunction
 
   initial begin : apb_driver
     realtime free_at = -1.0;
@@ -593,6 +598,8 @@ module txf_tb;
         apb_pwdata <= 32'h0;
         free_at = $realtime;
       end
+      if (apb_presetn && (post_quick || !core_bound(post_addr)) && waits != 0)
+        fail($sformatf("APB access to %03h took %0d wait cycles, expected none", post_addr, waits));
       if (post_judge && served_err != post_expect_error)
         fail($sformatf("APB %s %03h: pslverr %0b, expected %0b", post_write ? "write" : "read", post_addr, served_err,
                        post_expect_error));
@@ -604,7 +611,8 @@ module txf_tb;
   end
 
   task automatic apb_post(bit write, logic [11:0] addr, logic [31:0] wdata, bit judge = 0, bit expect_error = 0,
-                          logic [31:0] expected = '0, logic [31:0] mask = '0);
+                          logic [31:0] expected = '0, logic [31:0] mask = '0, bit quick = 0);
+    post_quick = quick;
     post_write = write;
     post_addr = addr;
     post_wdata = wdata;
@@ -627,14 +635,14 @@ module txf_tb;
     apb_collect(rdata, err);
   endtask
 
-  task automatic apb_write(logic [11:0] addr, logic [31:0] data, bit expect_error = 0);
-    apb_post(1, addr, data, 1, expect_error);
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data, bit expect_error = 0, bit quick = 0);
+    apb_post(1, addr, data, 1, expect_error, '0, '0, quick);
     wait (apb_served == apb_posted);
   endtask
 
   task automatic apb_check(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF,
-                           bit expect_error = 0);
-    apb_post(0, addr, 32'h0, 1, expect_error, expected, mask);
+                           bit expect_error = 0, bit quick = 0);
+    apb_post(0, addr, 32'h0, 1, expect_error, expected, mask, quick);
     wait (apb_served == apb_posted);
   endtask
 
@@ -842,7 +850,8 @@ module txf_tb;
     pending_slot.delete();
     pending_at.delete();
     active_set = 0;
-    judge_from = cycle + RESET_SETTLE;
+    judge_from = cycle + SYMBOL_RESET_CYCLES;
+    take_low_from = cycle + 1;
     take_check_from = NEVER;
     irq_mode = 0;
     for (int s = 0; s < NUM_SC; s++) begin
@@ -991,6 +1000,18 @@ module txf_tb;
     wait_superframes(1);
   endtask
 
+  task automatic readback_partition(int slot, int s);
+    cfg_point(s, REG_FORMAT);
+    apb_check(ADDR_CFG_DATA, 32'(cfg_format[slot][s]));
+    apb_check(ADDR_CFG_DATA, 32'(cfg_enable[slot][s]));
+    apb_check(ADDR_CFG_DATA, 32'(cfg_seed[slot][s]));
+    apb_check(ADDR_CFG_DATA, 32'(cfg_sf_len[slot]));
+    apb_check(ADDR_CFG_DATA, 32'(cfg_cal_len[slot][s]));
+    cfg_point(s, REG_CAL);
+    /* verilator unroll_disable */
+    for (int k = 0; k < cfg_cal_len[slot][s]; k++) apb_check(ADDR_CFG_DATA, {4'h0, cfg_cal[slot][s][k]});
+  endtask
+
   task automatic cal_len_probe(int s, int cal_len, logic [2:0] faults, logic [2:0] mask, logic [25:0] check,
                                bit check_sums);
     cfg_write(s, REG_CAL_LEN, 28'(cal_len));
@@ -1008,7 +1029,7 @@ module txf_tb;
     apply_change(0);
     wait_change_applied();
 
-    set_frame(1, 612, 8'hFF, lane_map(1));
+    set_frame(1, 772, 8'hFF, lane_map(1));
     /* verilator unroll_disable */
     for (int s = 0; s < NUM_SC; s++) set_sc(1, s, s % 3, 'h3131 + 'h0505 * s, 512, 1 + s % 3);
     program_change(1);
@@ -1017,6 +1038,7 @@ module txf_tb;
     apb_write(ADDR_SLOT_MAP, {8'h0, cfg_map[1][23:21], cfg_map[1][14:12], cfg_map[1][17:0]});
     arm_refused(6'd0, ST_FAULTS);
     apb_write(ADDR_SLOT_MAP, {8'h0, cfg_map[1]});
+    readback_partition(1, 0);
 
     // calendar longer than the superframe in the last partition
     entry = cfg_cal[1][7][0];
@@ -1025,7 +1047,7 @@ module txf_tb;
     cfg_write(7, REG_CAL_LEN, 28'(cfg_cal_len[1][7]));
     arm_refused(ST_BAD_CAL, ST_FAULTS);
     cfg_check(7, REG_STATUS, 28'h2, 28'h7);
-    cfg_check(7, REG_CHECK, 28'({13'd512, 13'd1120}), 28'h3FF_FFFF);
+    cfg_check(7, REG_CHECK, 28'({13'd512, 13'd1280}), 28'h3FF_FFFF);
 
     // calendar that matches the superframe only modulo 8192
     entry = cfg_cal[1][7][0];
@@ -1036,44 +1058,46 @@ module txf_tb;
     cfg_write(7, REG_CAL + 2, entry);
     cfg_write(7, REG_CAL_LEN, 28'(cfg_cal_len[1][7]));
     arm_refused(ST_BAD_CAL, ST_FAULTS);
-    cfg_check(7, REG_CHECK, 28'({13'd512, 13'd0}), 28'h3FF_E000);
+    cfg_check(7, REG_CHECK, 28'({13'd512, 13'd8191}), 28'h3FF_FFFF);
     cfg_write(7, REG_CAL, cfg_cal[1][7][0]);
     cfg_write(7, REG_CAL + 2, cfg_cal[1][7][2]);
     cfg_write(7, REG_CAL_LEN, 28'(cfg_cal_len[1][7]));
     cfg_check(7, REG_STATUS, 28'h0, 28'h7);
 
     // data count not a multiple of 512
-    entry = cfg_cal[1][4][0];
-    cfg_write(4, REG_CAL, {entry[27:13], entry[12:0] - 13'd32});
-    entry = cfg_cal[1][4][1];
-    cfg_write(4, REG_CAL + 1, {entry[27:13], entry[12:0] + 13'd32});
-    cfg_write(4, REG_CAL_LEN, 28'(cfg_cal_len[1][4]));
+    entry = cfg_cal[1][0][0];
+    cfg_write(0, REG_CAL, {entry[27:13], entry[12:0] - 13'd32});
+    entry = cfg_cal[1][0][1];
+    cfg_write(0, REG_CAL + 1, {entry[27:13], entry[12:0] + 13'd32});
+    cfg_write(0, REG_CAL_LEN, 28'(cfg_cal_len[1][0]));
     arm_refused(ST_BAD_COUNT, ST_FAULTS);
-    cfg_point(4, REG_CAL);
-    apb_write(ADDR_CFG_DATA, {4'h0, cfg_cal[1][4][0]});
-    apb_write(ADDR_CFG_DATA, {4'h0, cfg_cal[1][4][1]});
-    cfg_write(4, REG_CAL_LEN, 28'(cfg_cal_len[1][4]));
+    cfg_check(0, REG_STATUS, 28'h4, 28'h7);
+    cfg_point(0, REG_CAL);
+    apb_write(ADDR_CFG_DATA, {4'h0, cfg_cal[1][0][0]});
+    apb_write(ADDR_CFG_DATA, {4'h0, cfg_cal[1][0][1]});
+    cfg_write(0, REG_CAL_LEN, 28'(cfg_cal_len[1][0]));
 
     // zero-length entry and reserved format
-    cfg_write(2, REG_CAL + cfg_cal_len[1][2], 28'h0);
-    cfg_write(2, REG_CAL_LEN, 28'(cfg_cal_len[1][2] + 1));
+    cfg_write(0, REG_CAL + cfg_cal_len[1][0], 28'h0);
+    cfg_write(0, REG_CAL_LEN, 28'(cfg_cal_len[1][0] + 1));
     arm_refused(ST_BAD_CAL, ST_FAULTS);
-    cfg_write(2, REG_CAL_LEN, 28'(cfg_cal_len[1][2]));
-    cfg_write(1, REG_FORMAT, 28'd3);
+    cfg_check(0, REG_STATUS, 28'h2, 28'h7);
+    cfg_write(0, REG_CAL_LEN, 28'(cfg_cal_len[1][0]));
+    cfg_write(0, REG_FORMAT, 28'd3);
     wait_cycles(8);
     arm_refused(ST_BAD_CAL, ST_FAULTS);
-    cfg_write(1, REG_FORMAT, 28'(cfg_format[1][1]));
+    cfg_write(0, REG_FORMAT, 28'(cfg_format[1][0]));
     wait_cycles(8);
 
     // empty and oversized calendars in every partition
     /* verilator unroll_disable */
-    for (int s = 0; s < NUM_SC; s++) cal_len_probe(s, 0, 3'b110, 3'b111, 26'd0, 1);
-    arm_refused(ST_BAD_CAL | ST_BAD_COUNT, ST_FAULTS);
+    for (int s = 0; s < NUM_SC; s++) cal_len_probe(s, 0, 3'b010, 3'b011, 26'd0, 0);
+    arm_refused(ST_BAD_CAL, ST_BAD_CAL | ST_NOT_READY);
     /* verilator unroll_disable */
-    for (int s = 0; s < NUM_SC; s++) cal_len_probe(s, 65, 3'b010, 3'b010, 26'd0, 0);
-    arm_refused(ST_BAD_CAL, ST_BAD_CAL);
+    for (int s = 0; s < NUM_SC; s++) cal_len_probe(s, 65, 3'b010, 3'b011, 26'd0, 0);
+    arm_refused(ST_BAD_CAL, ST_BAD_CAL | ST_NOT_READY);
     /* verilator unroll_disable */
-    for (int s = 0; s < NUM_SC; s++) cal_len_probe(s, cfg_cal_len[1][s], 3'b000, 3'b111, {13'd512, 13'd608}, 1);
+    for (int s = 0; s < NUM_SC; s++) cal_len_probe(s, cfg_cal_len[1][s], 3'b000, 3'b111, {13'd512, 13'd768}, 1);
 
     // short superframe with nothing enabled
     apb_write(ADDR_SF_LEN, 32'(SF_LEN_MIN - 1));
@@ -1173,7 +1197,7 @@ module txf_tb;
     apply_change(0);
     wait_change_applied();
     wait_superframes(1);
-    cfg_point(1, REG_ROUND_TRIP);
+    cfg_point(1, REG_FORMAT);
 
     // core reset alone in mid-traffic
     wait_cycles(211);
@@ -1187,17 +1211,17 @@ module txf_tb;
     apb_check(ADDR_CFG_DATA, 32'h0, 32'h0, 1);
     apb_write(ADDR_CTRL, 32'h1, 1);
     apb_check(ADDR_STATUS, 32'h0, 32'h0, 1);
-    apb_check(ADDR_CFG_ADDR, 32'((1 << 8) | REG_ROUND_TRIP));
+    apb_check(ADDR_CFG_ADDR, 32'((1 << 8) | REG_FORMAT));
     #(200.0);
     rst_core_n = 1'b1;
     core_reset_end();
 
     // access in the first cycle after the reset
-    apb_access(0, ADDR_CFG_DATA, 32'h0, rdata, err);
-    if (!err && rdata !== 32'(ROUND_TRIP)) fail($sformatf("ROUND_TRIP read %08h after core reset", rdata));
-    $display("note: access in the first APB cycle after the core reset %s", err ? "got pslverr" : "was served");
-    apb_check(ADDR_CFG_ADDR, 32'((1 << 8) | (err ? REG_ROUND_TRIP : REG_STATUS)));
+    apb_write(ADDR_CFG_DATA, 32'(QAM16), 1);
+    apb_check(ADDR_SF_LEN, 32'd580);
+    apb_check(ADDR_CFG_ADDR, 32'((1 << 8) | REG_FORMAT));
     wait_cycles(300);
+    apb_check(ADDR_CFG_DATA, 32'h0);
     cfg_check(1, REG_ACTIVE, 28'h0);
     cfg_check(0, REG_FORMAT, 28'h0);
     status_check(6'd0, ST_ARMED | ST_SET | ST_UNDERRUN);
@@ -1370,14 +1394,14 @@ module txf_tb;
     /* verilator unroll_disable */
     for (int k = 0; k < 4; k++) begin
       cfg_point(5, bad_registers[k]);
-      apb_write(ADDR_CFG_DATA, 32'h1, 1);
+      apb_write(ADDR_CFG_DATA, 32'h1, 1, 1);
       apb_check(ADDR_CFG_ADDR, 32'((5 << 8) | bad_registers[k]));
     end
     /* verilator unroll_disable */
     for (int k = 0; k < 3; k++) begin
       cfg_point(5, missing[k]);
-      apb_write(ADDR_CFG_DATA, 32'h1, 1);
-      apb_check(ADDR_CFG_DATA, 32'h0, 32'h0, 1);
+      apb_write(ADDR_CFG_DATA, 32'h1, 1, 1);
+      apb_check(ADDR_CFG_DATA, 32'h0, 32'h0, 1, 1);
       apb_check(ADDR_CFG_ADDR, 32'((5 << 8) | missing[k]));
     end
     apb_write(ADDR_CFG_ADDR, 32'h800 | (2 << 8) | REG_ROUND_TRIP);

@@ -337,7 +337,10 @@ take without ``lane_valid``                  zero word written, address advances
 APB access during a core reset               core-bound: ``apb_pslverr``, no effect; local:
                                                served
 APB access during an APB reset               not accepted (``apb_pready`` low)
-first APB access after either reset          served normally
+first APB access after either reset          local: served; core-bound: served after an
+                                             APB reset, and after a core reset only from
+                                             4 APB cycles after the APB side sees the
+                                             release (``apb_pslverr`` before)
 underrun clear and a new underrun together   the flag stays set
 two APB accesses                             the second waits; APB has one access open
 ===========================================  ===============================================
@@ -457,7 +460,8 @@ bad calendar      ``AM_LEN`` + calendar cycles differs from ``SF_LEN``, an
 bad data count    the data cycles are 0 or not a multiple of 512
 ================  ============================================================
 
-A ``CAL_LEN`` of 0 or above 64 starts no walk and gives "bad calendar". While
+A ``CAL_LEN`` of 0 or above 64 starts no walk, clears ``CHECK`` to 0 and gives
+"bad calendar" and "bad data count". While
 "not ready" is set, the other two faults show the last complete walk.
 
 At every swap the set that becomes the shadow has its ``ENABLE`` cleared and

@@ -22,8 +22,8 @@ partition's layout figures come from the flow of commit 7593824. Each row names 
 |---|---|---|---|
 | line rate per subcarrier, DP-16QAM | at least 128 Gb/s | 128.0 Gb/s | bench `workload` (signoff `--only bench`) |
 | latency, lane to symbol | at most 142, equal in every format | 138 in DP-QPSK, DP-8QAM and DP-16QAM | bench `latency_qpsk`, `latency_8qam`, `workload` |
-| bench runs | all pass | 11 of 11 | signoff `--only lock,design,bench`, txf_top |
-| mutants | 26 of 30 and 14 of 20 | txf_top 29 of 30 and 18 of 20; txf_sc 23 of 30 (open) and 18 of 20 | signoff `--only lock,design,bench,mutants` in `make ci`, both levels |
+| bench runs | all pass, under 40 s together | 11 of 11, about 4 s | signoff `--only lock,design,bench`, txf_top |
+| mutants | 26 of 30 and 14 of 20 | txf_top 29 of 30; txf_sc 24 of 30 (open) | signoff `--only lock,design,bench,mutants` in `make ci`, both levels |
 | txf_sc setup at SS, placed | WNS no worse than -50 ps | +30.4 ps | `make sc-place`, runs/txf_sc_place_1.rst |
 | txf_top setup at SS, placed | WNS no worse than -50 ps | +10.1 ps (ideal clocks), hold +0.06 ps | `make top-place`, runs/txf_top_place_2.rst |
 | txf_sc setup / hold after routing | 0 ps | +46.6 ps setup at SS, +12.8 ps hold at FF | `make sc-final`, runs/txf_sc_signoff_1.rst (layout rerun) |
@@ -57,10 +57,11 @@ Closed:
 
 Open (listed in `signoff/pending` where `signoff` judges them):
 
-- Mutants in the partition: the bench catches 23 of 30 drawn in the partition's modules, against 26
-  (18 of 20 in control logic pass). The survivors show what it does not reach yet: read-back of the
-  partition's shadow registers, one bit of the check walk's total, a zero-length entry's flag and the
-  clock gate's test enable. At the top the bench catches 29 of 30 and 18 of 20.
+- Mutants in the partition: the bench catches 24 of 30 drawn in the partition's modules, against 26.
+  The survivors are the read-back of `CAL_LEN` and `SF_LEN`, a read of an address that the top refuses
+  before it reaches the partition, the take epoch that only an assertion observes, and two clock-gate
+  enable terms that change nothing the bench can see. At the top the bench catches 29 of 30.
+  Line and branch coverage of all runs is 99.4% and 99.1%.
 - Coverage passes in the partition's second whole run (runs/txf_sc_signoff_2.rst) but is not in CI yet,
   and the RTL is not frozen.
 - Gate simulation of the partition fails in every run from random and all-ones starts, because the bench

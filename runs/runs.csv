@@ -13,3 +13,4 @@ txf_top_place_1,txf_top,placement,-0.0524,-0.0868,-0.0076,,,4097,,merged pin-sta
 txf_top_grt_1,txf_top,global route (trial),,,,888586,,,,5 rounds on txf_top_place_1; band M2/M4 about three times over at the middle
 txf_top_place_2,txf_top,placement,0.0101,0.0,0.00006,,,,,lane words zeroed at the lane register; 1441 nets across the middle (67% of free tracks)
 txf_sc_signoff_4,txf_sc,sign-off (whole),0.0466,0.0,0.0128,0,0,1885.3,,FAIL: gatesim (bench checks lane_take before the reset edge); mutants open 24 of 30; 25 checks pass incl. coverage
+txf_sc_gatesim_1,txf_sc,gate simulation,,,,,,,,22 of 22 runs pass on synth and final netlists after the bench waits for the reset edge

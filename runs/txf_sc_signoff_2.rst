@@ -35,3 +35,8 @@ mutants, control logic          passing
 
 The figures are recorded in ``runs/signoff.csv``. Levels, goals, faults and record had nothing to
 judge at this level.
+
+The bench now starts judging ``lane_take`` at the third edge of the reset that is low from time
+zero, since the synchronizer then has no falling edge and clears at the first edge. Gate
+simulation was run again alone (``signoff run signoff/txf_sc.toml --only gatesim``): every run
+passes on the synthesized and the final netlist from all four starts (22 of 22 items).

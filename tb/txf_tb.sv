@@ -869,6 +869,9 @@ module txf_tb;
     rst_core_n = 1'b0;
     apb_presetn = 1'b0;
     core_reset_begin();
+    // a reset low from time zero gives the synchronizer no falling edge, so it clears at the first
+    // clock edge and lane_take only at the second; netlist runs start from random states
+    take_low_from = cycle + 3;
     #(41.3);
     apb_presetn = 1'b1;
     #(13.7);

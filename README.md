@@ -64,8 +64,8 @@ Open (listed in `signoff/pending` where `signoff` judges them):
   Line and branch coverage of all runs is 99.4% and 99.1%.
 - Coverage passes in the partition's second whole run (runs/txf_sc_signoff_2.rst) but is not in CI yet,
   and the RTL is not frozen.
-- Gate simulation of the partition fails in every run from random and all-ones starts, because the bench
-  judges `lane_take` before the first clock edge has applied the reset (runs/txf_sc_signoff_2.rst).
+- Gate simulation of the partition passes (22 of 22 on the synthesized and final netlists) after a bench fix,
+  in a run of its own; the top's has not been run.
 - txf_top: clock tree with the partitions' insertion delay as sink latency, routing, GDS and the whole
   `signoff` run have not been done. The first trial global route (on the earlier placement) overflowed;
   the current placement has not been routed.

@@ -122,3 +122,73 @@ $(TOP)/6_grt.odb: $(TOP)/6_grt.sum $(TOP)/5_2_place.odb
 	@echo "$(notdir $@)"
 	@$(call run_stage,$(TOP_ENV) $(top_openroad) flow/txf_top/global_route.tcl,$(TOP)/6_grt.log)
 	@$(call run_stage,$(TOP_ENV) REPORT_STAGE=6_grt $(top_openroad) flow/txf_top/report.tcl,$(TOP)/6_grt_report.log)
+
+# clock tree, routing and final
+.PHONY: top-cts top-route top-final top-gds
+top-cts: $(TOP)/7_cts.odb
+top-route: $(TOP)/8_route.odb
+top-final: $(TOP)/9_final.gds $(TOP)/9_final.png
+
+$(TOP)/7_cts.sum: $(TOP)/5_2_place.sum FORCE
+	@$(call stage_sum,$< flow/corners.tcl flow/txf_top/stage_report.tcl flow/txf_top/cts.tcl,$(TOP_ENV))
+
+$(TOP)/7_cts.odb: $(TOP)/7_cts.sum $(TOP)/5_2_place.odb
+	@echo "txf_top 7_cts"
+	@$(call run_stage,$(TOP_ENV) $(top_openroad) flow/txf_top/cts.tcl,$(TOP)/7_cts.log)
+	@cat $(TOP)/reports/7_cts.rpt
+
+$(TOP)/8_route.sum: $(TOP)/7_cts.sum FORCE
+	@$(call stage_sum,$< flow/txf_top/stage_report.tcl flow/txf_top/route.tcl,$(TOP_ENV))
+
+$(TOP)/8_route.odb: $(TOP)/8_route.sum $(TOP)/7_cts.odb
+	@echo "txf_top 8_route"
+	@$(call run_stage,$(TOP_ENV) $(top_openroad) flow/txf_top/route.tcl,$(TOP)/8_route.log)
+	@cat $(TOP)/reports/8_grt.rpt
+	@grep -E "Total .*Overflow" $(TOP)/8_route.log | tail -2; grep "Number of violations" $(TOP)/8_route.log | tail -1
+
+$(TOP)/9_final.sum: $(TOP)/8_route.sum FORCE
+	@$(call stage_sum,$< flow/final.tcl flow/txf_top/gds.py $(SC)/9_final.sum,$(TOP_ENV))
+
+$(TOP)/9_final.odb: $(TOP)/9_final.sum $(TOP)/8_route.odb
+	@echo "txf_top 9_final"
+	@$(call run_stage,$(TOP_ENV) $(top_openroad) flow/final.tcl,$(TOP)/9_final.log)
+	@cat $(TOP)/reports/9_final.rpt
+
+# the partition's own layout goes in whole, in place of its abstract
+$(TOP)/9_final.gds: $(TOP)/9_final.odb $(SC)/9_final.gds
+	@$(call run_stage,$(KLAYOUT_PYTHON) flow/txf_top/gds.py --def $(TOP)/9_final.def \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_SC_LEF) \
+	  --gds $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --block $(SC)/9_final.gds --empty $(MACROS) --out $@,$(TOP)/9_final_gds.log)
+
+$(TOP)/9_final.png: $(TOP)/9_final.odb
+	@$(call run_stage,$(TOP_ENV) IMAGE_DB=9_final.odb IMAGE=9_final.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -gui flow/txf_top/image.tcl \
+	  && klayout -zz -rd path=$@ -r flow/txf_top/palette.py,$(TOP)/9_final_image.log)
+
+# views of the routed top for chip integration, one corner a session
+TOP_MODE_SDC = $(addprefix constraints/txf_top/,$(1).sdc conditions.sdc clk_core.sdc clk_apb.sdc crossings.sdc)
+
+$(TOP)/views/txf_top.lef: $(TOP)/9_final.odb flow/abstract.tcl flow/mode_sdc.tcl flow/lef_pin_cutouts.py
+	@echo "txf_top views"
+	@$(call run_stage,$(TOP_ENV) CORNER=ss $(top_openroad) flow/abstract.tcl,$(TOP)/views_ss.log)
+	@$(PYTHON) flow/lef_pin_cutouts.py $(TOP)/views/txf_top.lef $(TECH_LEF)
+	@$(call run_stage,$(TOP_ENV) CORNER=tt $(top_openroad) flow/abstract.tcl,$(TOP)/views_tt.log)
+	@$(call run_stage,$(TOP_ENV) CORNER=ff $(top_openroad) flow/abstract.tcl,$(TOP)/views_ff.log)
+	@$(foreach mode,func shift,$(call run_stage,$(TOP_ENV) MODE=$(mode) MODE_SDC="$(call TOP_MODE_SDC,$(mode))" \
+	  $(top_openroad) flow/mode_sdc.tcl,$(TOP)/views_$(mode)_sdc.log);)
+
+# hand-off: layout with the partitions in it, views, netlists, parasitics and constraints
+TOP_HANDOFF := build/handoff/txf_top
+.PHONY: top-views top-handoff handoff
+top-views: $(TOP)/views/txf_top.lef
+top-handoff: $(TOP_HANDOFF)/txf_top.gds
+handoff: sc-handoff top-handoff
+
+$(TOP_HANDOFF)/txf_top.gds: $(TOP)/9_final.gds $(TOP)/views/txf_top.lef
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP)/9_final.gds $(TOP_HANDOFF)/txf_top.gds
+	cp $(TOP)/views/txf_top.lef $(TOP)/views/txf_top_ss.lib $(TOP)/views/txf_top_tt.lib $(TOP)/views/txf_top_ff.lib $(TOP_HANDOFF)/
+	cp $(TOP)/9_final.v $(TOP_HANDOFF)/txf_top.v
+	cp $(TOP)/9_final.spef $(TOP_HANDOFF)/txf_top.spef
+	cp $(TOP)/views/txf_top_func.sdc $(TOP)/views/txf_top_shift.sdc $(TOP_HANDOFF)/

@@ -60,6 +60,15 @@ foreach inst $partitions {
   }
 }
 
+# A slice's slot map selects the lane of its partition's take. Left free, the registers of
+# the eastern slices went west towards their writer, and each take crossed the strip twice.
+foreach inst $partitions {
+  set iterm [$inst findITerm in_take]
+  set slice [string map {\\ {} .u_sc .u_slice} [$inst getName]]
+  anchor [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}] \
+    [get_cells $slice.lane_set*] [expr {[[$inst getBBox] yMax] + $halo}] 1
+}
+
 # pack the anchors row by row in pin order
 set edges [dict create]
 dict for {inst target} $anchored {

@@ -8,4 +8,5 @@ all: ci
 include model/model.mk
 include flow/flow.mk
 include flow/top.mk
+include scripts/targets.mk
 include ci.mk

@@ -13,10 +13,10 @@ ci-lock:
 	$(SIGNOFF) lock
 
 ci-function-top:
-	$(SIGNOFF) run signoff/txf_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/txf_top
+	$(SIGNOFF) run signoff/txf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/txf_top
 
 ci-function-sc:
-	$(SIGNOFF) run signoff/txf_sc.toml --only lock,design,bench,mutants --out $(CI_OUT)/txf_sc
+	$(SIGNOFF) run signoff/txf_sc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/txf_sc
 
 ci-early-sc: $(SC_PLACED)
 	$(SIGNOFF) run signoff/txf_sc.toml --early $(SC_PLACED) --out $(CI_OUT)/txf_sc.early

@@ -48,3 +48,9 @@ reason = "the flow swaps flops for scan flops and stitches the two chains after 
 what = "unread_input"
 names = ["in_epoch"]
 reason = "in_epoch is read only by the assertion that checks every returning word against the set of its take, so synthesis keeps the pin and drops its load"
+
+# the partition's own bench reaches register addresses and ROUND_TRIP values that the top never issues
+[[extra_bench]]
+top = "txf_sc_tb"
+files = ["tb/txf_sc_tb.sv"]
+plusargs = ["+test=registers", "+test=traffic +round_trip=15", "+test=traffic +round_trip=2"]

@@ -1015,15 +1015,16 @@ module txf_tb;
     for (int k = 0; k < cfg_cal_len[slot][s]; k++) apb_check(ADDR_CFG_DATA, {4'h0, cfg_cal[slot][s][k]});
   endtask
 
-  task automatic cal_len_probe(int s, int cal_len, logic [2:0] faults, logic [2:0] mask, logic [25:0] check,
-                               bit check_sums);
+  task automatic cal_len_probe(int s, int cal_len, logic [2:0] faults, logic [25:0] check);
     cfg_write(s, REG_CAL_LEN, 28'(cal_len));
     apb_check(ADDR_CFG_DATA, 32'(ROUND_TRIP));
-    apb_check(ADDR_CFG_DATA, {29'd0, faults}, {29'd0, mask});
-    apb_check(ADDR_CFG_DATA, {6'd0, check}, check_sums ? 32'h3FF_FFFF : 32'h0);
+    apb_check(ADDR_CFG_DATA, {29'd0, faults}, 32'h7);
+    apb_check(ADDR_CFG_DATA, {6'd0, check}, 32'h3FF_FFFF);
   endtask
 
   task automatic test_arm_refuse();
+    logic [31:0] rdata;
+    bit err;
     int start;
     logic [27:0] entry;
     set_frame(0, 580, 8'h05, IDENTITY_MAP);
@@ -1085,6 +1086,14 @@ module txf_tb;
     cfg_write(0, REG_CAL_LEN, 28'(cfg_cal_len[1][0] + 1));
     arm_refused(ST_BAD_CAL, ST_FAULTS);
     cfg_check(0, REG_STATUS, 28'h2, 28'h7);
+
+    // while a new walk runs, the zero entry of the last complete walk still counts
+    cfg_write(0, REG_CAL + 63, 28'h0);
+    cfg_write(0, REG_CAL_LEN, 28'd64);
+    apb_access(0, ADDR_STATUS, 32'h0, rdata, err);
+    if (err || (rdata & 32'(ST_BAD_CAL)) == 0)
+      fail($sformatf("STATUS %02h during a calendar walk after a zero entry, expected bad calendar", rdata[5:0]));
+    if ((rdata & 32'(ST_NOT_READY)) == 0) $display("note: STATUS read came after the walk");
     cfg_write(0, REG_CAL_LEN, 28'(cfg_cal_len[1][0]));
     cfg_write(0, REG_FORMAT, 28'd3);
     wait_cycles(8);
@@ -1094,13 +1103,13 @@ module txf_tb;
 
     // empty and oversized calendars in every partition
     /* verilator unroll_disable */
-    for (int s = 0; s < NUM_SC; s++) cal_len_probe(s, 0, 3'b010, 3'b011, 26'd0, 0);
-    arm_refused(ST_BAD_CAL, ST_BAD_CAL | ST_NOT_READY);
+    for (int s = 0; s < NUM_SC; s++) cal_len_probe(s, 0, 3'b110, 26'd0);
+    arm_refused(ST_BAD_CAL | ST_BAD_COUNT, ST_FAULTS);
     /* verilator unroll_disable */
-    for (int s = 0; s < NUM_SC; s++) cal_len_probe(s, 65, 3'b010, 3'b011, 26'd0, 0);
-    arm_refused(ST_BAD_CAL, ST_BAD_CAL | ST_NOT_READY);
+    for (int s = 0; s < NUM_SC; s++) cal_len_probe(s, 65, 3'b110, 26'd0);
+    arm_refused(ST_BAD_CAL | ST_BAD_COUNT, ST_FAULTS);
     /* verilator unroll_disable */
-    for (int s = 0; s < NUM_SC; s++) cal_len_probe(s, cfg_cal_len[1][s], 3'b000, 3'b111, {13'd512, 13'd768}, 1);
+    for (int s = 0; s < NUM_SC; s++) cal_len_probe(s, cfg_cal_len[1][s], 3'b000, {13'd512, 13'd768});
 
     // short superframe with nothing enabled
     apb_write(ADDR_SF_LEN, 32'(SF_LEN_MIN - 1));
@@ -1385,6 +1394,8 @@ module txf_tb;
     cfg_check(6, REG_ACTIVE, 28'h0);
 
     // partition check walk with its fault gated by the enable
+    cfg_write(6, REG_CAL_LEN, 28'd64);
+    cfg_check(6, REG_CAL_LEN, 28'd64);
     cfg_write(6, REG_CAL, 28'h000_0200);
     cfg_write(6, REG_CAL_LEN, 28'd1);
     cfg_check(6, REG_CAL_LEN, 28'd1);
@@ -1412,13 +1423,15 @@ module txf_tb;
     apb_check(ADDR_CFG_DATA, 32'(ROUND_TRIP));
     apb_check(ADDR_CFG_ADDR, 32'((2 << 8) | REG_STATUS));
 
-    // arm refused on the fault once enabled
-    apb_write(ADDR_SF_LEN, 32'd4228);
+    // arm refused on the fault once enabled, with SF_LEN written to every partition
+    apb_write(ADDR_SF_LEN, 32'h1FFF);
     apb_write(ADDR_SLOT_MAP, {8'h0, IDENTITY_MAP});
     apb_write(ADDR_SC_ENABLE, 32'h40);
     arm_refused(ST_BAD_CAL, ST_FAULTS);
     cfg_check(6, REG_ENABLE, 28'h1);
-    cfg_check(6, REG_SF_LEN, 28'd4228);
+    cfg_check(6, REG_SF_LEN, 28'h1FFF);
+    cfg_check(5, REG_ENABLE, 28'h0);
+    cfg_check(5, REG_SF_LEN, 28'h1FFF);
   endtask
 
   initial begin

@@ -9,4 +9,5 @@ include model/model.mk
 include flow/flow.mk
 include flow/top.mk
 include scripts/targets.mk
+include scripts/sims.mk
 include ci.mk

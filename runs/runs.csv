@@ -14,3 +14,9 @@ txf_top_grt_1,txf_top,global route (trial),,,,888586,,,,5 rounds on txf_top_plac
 txf_top_place_2,txf_top,placement,0.0101,0.0,0.00006,,,,,lane words zeroed at the lane register; 1441 nets across the middle (67% of free tracks)
 txf_sc_signoff_4,txf_sc,sign-off (whole),0.0466,0.0,0.0128,0,0,1885.3,,FAIL: gatesim (bench checks lane_take before the reset edge); mutants open 24 of 30; 25 checks pass incl. coverage
 txf_sc_gatesim_1,txf_sc,gate simulation,,,,,,,,22 of 22 runs pass on synth and final netlists after the bench waits for the reset edge
+txf_top_place_3,txf_top,placement,-0.0390,-0.2673,0.00015,,,,f3f2eac,views of the routed partition; take paths of the far partitions at ideal clocks
+txf_top_cts_1,txf_top,clock tree,-0.3897,-46.61,0.0097,,,,,builder's tree for the partition pins: 412 to 582 ps with a 390 ps slew; placement parasitics
+txf_top_cts_2,txf_top,clock tree,-0.0598,-0.7605,0.0125,,,,,own tree to the partition pins within 1 ps; registers trail them by 290 ps; slot-map registers in the west
+txf_top_place_4,txf_top,placement,0.0013,0.0,0.00092,,,,f3f2eac,slot-map registers anchored at their partition
+txf_top_cts_3,txf_top,clock tree,0.0010,0.0,-0.0210,,,4379.7,f3f2eac,three lane_valid inputs miss hold at FF; placement parasitics
+txf_sc_signoff_5,txf_sc,sign-off (whole),0.0466,0.0,0.0128,0,0,1885.3,35fc716,SIGNOFF PASS: 27 checks; mutants 27 of 30 by the design's own bench

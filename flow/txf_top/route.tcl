@@ -2,9 +2,11 @@ source flow/corners.tcl
 source flow/txf_top/stage_report.tcl
 load_stage 7_cts.odb
 
-# global route; M6 is the only east-west layer over the partitions, and M8 and M9 carry the supplies
+# Global route. M6 is the only east-west layer over the partitions and M8 and M9 carry the
+# supplies. Over the partitions M6 and M7 hold no pins, so they are derated by 5% only.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.05
 global_route -congestion_report_file $out/reports/8_grt_congestion.rpt -verbose
 
 # repair on global-route parasitics at both corners, placed and routed incrementally

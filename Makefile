@@ -10,4 +10,5 @@ include flow/flow.mk
 include flow/top.mk
 include scripts/targets.mk
 include scripts/sims.mk
+include scripts/flat.mk
 include ci.mk

@@ -400,12 +400,18 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk_core`` enters at the west end and runs along the north band to the middle
-of the strip. From there a balanced one-dimensional tree of 2, 4 and 8 taps
-feeds the clock pin of each partition at the middle of its north edge and the
-band registers beside it. The top's tree is balanced at the registers, not at
-the partition pins. Each partition clock pin is given the partition's measured
-insertion delay as sink latency, and what remains between the levels is carried
-in the partition port budgets and checked by flat timing.
+of the strip. From there two trees leave it. The partition clock pins, at the
+middle of each partition's north edge, hang on a balanced one-dimensional tree
+of 2, 4 and 8 taps in the north band; the partitions stand at equal pitch, so
+the wires of each level are equal and the eight pins arrive within 1 ps. The
+registers of the top get a tree of their own from the tree builder. The top is
+balanced at the registers, not at the partition pins: delay buffers at the head
+of the register tree make it trail the partition pins by the partition's own
+insertion delay at SS, which the partition's timing view gives as
+``max_clock_tree_path``. What remains between the levels is carried in the
+partition port budgets and checked by flat timing. The partition pins are kept
+off the tree builder because it gave them a one-level tree of its own, whose
+leaf nets reached four pins each (runs/txf_top_cts_1.rst).
 
 The insertion budget at SS is 400 ps from the ``clk_core`` port to the
 partition clock pins and the band registers, and 200 ps from a partition's
@@ -421,6 +427,14 @@ middle of the strip, which needs about 400 ps with the derate included. The
 chip balances its tree to the block's registers and supplies the insertion
 delay ahead of the block. The insertion delay therefore does not consume the
 port budgets.
+
+The measured tree exceeds the budget. The partition's own insertion is 286 ps
+on average at SS (329 ps at the latest macro clock pin) against 200 ps, and
+the top's pin tree reaches the partition pins at 518 ps, so the top's
+registers sit at about 790 ps (txf_top_cts_3, placement parasitics). The miss
+is listed in signoff/pending under ``clock_insertion``. Its cost is the
+derate on the unshared part of the interface paths, about 55 ps on a path
+between a band register and its partition.
 
 Cells and area
 --------------
@@ -705,6 +719,56 @@ register over a few microns, which needs well under the 720 ps left after the
 250 ps budget and the 30 ps setup uncertainty. The skew term covers the
 insertion delay of the partition before the tree of the top gives it its sink
 latency, and flat timing checks the real figure.
+
+Verification
+------------
+
+The testbench ``tb/txf_tb.sv`` drives the top from its ports and checks every
+output against the interface. Its eleven runs are named by their ``+test``
+argument and cover the sustained workload, latency in each format, hitless
+changes, enable changes, underrun, refused arms, arm races, each reset alone in
+mid-traffic, and APB errors. The partition has a second bench,
+``tb/txf_sc_tb.sv``, which reaches what the top never issues: every register
+address, reads above 0x48, and ROUND_TRIP values of 2 and 15. ``signoff`` runs
+both on the RTL and on the netlists, with coverage and mutants.
+
+The mutants that survive the benches change nothing at the ports in any mode:
+
+==========================================  ==================================================
+survivor                                    reason
+==========================================  ==================================================
+clock gate test enable inverted             while both enables are low the data path is held
+                                            in synchronous reset, so every register already
+                                            holds its reset value when the clock stops, and
+                                            the registers without a reset are overwritten
+                                            before use once the gate opens; scan shift, the
+                                            only mode that uses the test enable, is covered by
+                                            the scan shift simulation on the netlist
+gate enable without ``reset || live``       after the first data-path reset a zero hold count
+                                            implies an idle data path, so every dropped edge
+                                            is a reset edge on registers already at reset
+hold window of 2 instead of 4 cycles        the data path still takes a reset edge before the
+                                            gate closes
+==========================================  ==================================================
+
+The project's own scripts cover what ``signoff`` does not measure:
+
+=======================  ============================================================  ==========================
+script                   what it checks                                                make target
+=======================  ============================================================  ==========================
+scan shift               a random pattern and a single one through every chain found   ``scan-shift-sc``,
+                         in the netlist, length and inversion against the trace        ``scan-shift-top``
+four-state reset         every input but clocks and resets at X through reset; every   ``xprop``
+                         control output 0 or 1 afterwards, on RTL and netlists
+flat timing              both levels' netlists with each partition's parasitics, func  ``flat-timing``
+                         and shift at SS and FF
+targets                  partition utilization, channel widths, SLVT share, lane port  ``targets``
+                         to partition pin latency, partition insertion delay
+=======================  ============================================================  ==========================
+
+Each was seen to fail once on a bad input: a broken chain, a clock gate without
+its test enable, a flop that the reset does not reach, a macro moved 2 um, SLVT
+cells swapped in, extra registers on a lane path, and a missing parasitics file.
 
 Late change
 -----------

@@ -12,3 +12,23 @@ include scripts/targets.mk
 include scripts/sims.mk
 include scripts/flat.mk
 include ci.mk
+
+# Every level from a clean checkout to GDS, the hand-off views, the whole sign-off run of each
+# level and the project's own scripts. Each step runs even after another fails, so that one run
+# shows every miss; it takes hours and stays out of CI.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_THREADS ?= 4
+signoff:
+	$(MAKE) sc-final sc-views top-final handoff
+	$(MAKE) -k signoff-sc signoff-top signoff-scripts
+
+.PHONY: signoff-sc signoff-top signoff-scripts
+signoff-sc:
+	$(SIGNOFF) run signoff/txf_sc.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/txf_sc
+
+signoff-top:
+	$(SIGNOFF) run signoff/txf_top.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/txf_top
+
+signoff-scripts:
+	$(MAKE) -k targets scan-shift-sc xprop-sc-rtl xprop-top-rtl xprop-sc-gate flat-timing \
+	  scan-shift-top xprop-top-gate SIM_TOP_NETLIST=build/txf_top/9_final.v

@@ -17,7 +17,8 @@ TOP_SDC ?= $(firstword $(wildcard constraints/txf_top/flow.sdc) $(TOP)/local.sdc
 
 # partition views
 TOP_SC_VIEWS ?= build/txf_sc/views
-TOP_SC_LEF = $(TOP_SC_VIEWS)/txf_sc.lef
+TOP_SC_VIEW_LEF = $(TOP_SC_VIEWS)/txf_sc.lef
+TOP_SC_LEF = $(TOP)/txf_sc_route.lef
 TOP_SC_LIB = $(TOP_SC_VIEWS)/txf_sc_$(1).lib
 
 # strip: west block, channels and bands in um
@@ -28,8 +29,9 @@ TOP_SOUTH := 4
 TOP_HALO := 0.54
 TOP_TAP_DISTANCE := 25
 
-# placement
-TOP_DENSITY := 0.55
+# The band's crossbar is mostly wire: at a target density of 0.55 its M2 and M4 filled and two
+# rounds of global routing left 706,305 overflow, at 0.45 320,526, at 0.35 168,639, at 0.30 188,943.
+TOP_DENSITY := 0.35
 
 # drop estimate: logic of a placed partition at TT with an input activity of
 # 0.2 (8 mW), the macros at the limits file's 14 mW, and its clock tree
@@ -67,6 +69,13 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sum
 	@echo "$(notdir $@)"
 	@$(call run_stage,$(call synth_env,txf_top,$(TOP_FILES),$(TOP_BLACKBOXES),$(TOP_PERIOD)) $(YOSYS) -c flow/synth.tcl,$(TOP)/1_synth.log)
 	@grep -A3 "Chip area" $(TOP)/reports/1_synth_stat.rpt; cat $(TOP)/reports/1_synth_vt.rpt
+
+# The global router counts less than half the M6 tracks over a block whose LEF obstructs M5, the
+# layer under it (runs/txf_top_grt_2.rst). The top reads the partition without its M5 obstructions,
+# and its routing stage obstructs M5 over each partition instead, which the router counts exactly.
+$(TOP_SC_LEF): $(TOP_SC_VIEW_LEF) flow/txf_top/partition_view.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/txf_top/partition_view.py $< $@ M5
 
 $(TOP)/2_floorplan.sum: $(TOP)/1_synth.sum $(TOP_SDC) $(TOP_SC_LEF) FORCE
 	@$(call stage_sum,$< $(TOP_SDC) $(TOP_SC_LEF) flow/setup.tcl flow/txf_top/partitions.tcl flow/txf_top/floorplan.tcl,$(TOP_ENV))
@@ -138,7 +147,7 @@ $(TOP)/7_cts.odb: $(TOP)/7_cts.sum $(TOP)/5_2_place.odb
 	@cat $(TOP)/reports/7_cts.rpt
 
 $(TOP)/8_route.sum: $(TOP)/7_cts.sum FORCE
-	@$(call stage_sum,$< flow/txf_top/stage_report.tcl flow/txf_top/route.tcl,$(TOP_ENV))
+	@$(call stage_sum,$< flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl flow/txf_top/route.tcl,$(TOP_ENV))
 
 $(TOP)/8_route.odb: $(TOP)/8_route.sum $(TOP)/7_cts.odb
 	@echo "txf_top 8_route"

@@ -2,17 +2,29 @@ source flow/corners.tcl
 source flow/txf_top/stage_report.tcl
 load_stage 7_cts.odb
 
-# Global route. M6 is the only east-west layer over the partitions and M8 and M9 carry the
-# supplies. Over the partitions M6 and M7 hold no pins, so they are derated by 5% only.
+# M6 is the only east-west layer over the partitions, and M8 and M9 carry the supplies. Over the
+# partitions M6 and M7 hold no pins, so they are derated by 5% only.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.05
+
+# M5 belongs to the partitions. The top reads them without their M5 obstructions, which would
+# make the global router count too few M6 tracks, so M5 is obstructed over each partition here.
+source flow/txf_top/partitions.tcl
+set block [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer M5]
+set partition_obstructions {}
+foreach inst [partitions_in_order] {
+  set box [$inst getBBox]
+  lappend partition_obstructions [odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# global route
 global_route -congestion_report_file $out/reports/8_grt_congestion.rpt -verbose
 
 # repair on global-route parasitics at both corners, placed and routed incrementally
 estimate_parasitics -global_routing
 global_route -start_incremental
-set_max_fanout 24 [current_design]
 repair_design
 repair_timing -setup -setup_margin 10
 repair_design
@@ -30,4 +42,9 @@ check_antennas -report_file $out/reports/8_antenna.rpt
 
 # detailed route
 detailed_route -output_drc $out/reports/8_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# the obstructions served the routers only
+foreach obstruction $partition_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 write_db $out/8_route.odb

@@ -145,8 +145,11 @@ Architecture review
      - ``cfg_rdata`` and ``status`` are ORed along the band through one
        register per partition (32 wires), which brings the count to about
        1,150 of about 1,690 tracks.
-     - Top placement (crossing count), and the top's global-route congestion
-       at the middle of the strip
+     - Top placement (crossing count: 1,441 nets), and the top's global route
+       (runs/txf_top_grt_2.rst). The band's crossbar needed a placement
+       density of 0.35, and the partitions' M5 obstructions made the global
+       router count less than half the M6 tracks over them; both are fixed
+       in the flow
 
 Second review
 -------------

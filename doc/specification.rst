@@ -593,6 +593,14 @@ stays in its slice, and a far request crosses only between a station and its
 lane register. Had ``cfg_rdata`` and ``status`` been wired back from each
 partition, the count would be about 1,240.
 
+The placed top has 1,441 nets across the middle, about 86% of the tracks. The
+band's crossbar is mostly wire, so the top is placed at a target density of
+0.35, which spreads the band logic into the channels and the south band. The
+global router counts less than half the M6 tracks over a block whose LEF
+obstructs M5. The top therefore reads the partition without its M5
+obstructions and obstructs M5 over each partition while it routes
+(runs/txf_top_grt_2.rst).
+
 Power grid
 ----------
 

@@ -146,12 +146,15 @@ $(TOP)/7_cts.odb: $(TOP)/7_cts.sum $(TOP)/5_2_place.odb
 	@$(call run_stage,$(TOP_ENV) $(top_openroad) flow/txf_top/cts.tcl,$(TOP)/7_cts.log)
 	@cat $(TOP)/reports/7_cts.rpt
 
+# the detailed router is most of the top's run time and gets eight threads
+TOP_ROUTE_THREADS := 8
+
 $(TOP)/8_route.sum: $(TOP)/7_cts.sum FORCE
-	@$(call stage_sum,$< flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl flow/txf_top/route.tcl,$(TOP_ENV))
+	@$(call stage_sum,$< flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl flow/txf_top/route.tcl,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS))
 
 $(TOP)/8_route.odb: $(TOP)/8_route.sum $(TOP)/7_cts.odb
 	@echo "txf_top 8_route"
-	@$(call run_stage,$(TOP_ENV) $(top_openroad) flow/txf_top/route.tcl,$(TOP)/8_route.log)
+	@$(call run_stage,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/txf_top/route.tcl,$(TOP)/8_route.log)
 	@cat $(TOP)/reports/8_grt.rpt
 	@grep -E "Total .*Overflow" $(TOP)/8_route.log | tail -2; grep "Number of violations" $(TOP)/8_route.log | tail -1
 
@@ -201,3 +204,11 @@ $(TOP_HANDOFF)/txf_top.gds: $(TOP)/9_final.gds $(TOP)/views/txf_top.lef
 	cp $(TOP)/9_final.v $(TOP_HANDOFF)/txf_top.v
 	cp $(TOP)/9_final.spef $(TOP_HANDOFF)/txf_top.spef
 	cp $(TOP)/views/txf_top_func.sdc $(TOP)/views/txf_top_shift.sdc $(TOP_HANDOFF)/
+
+# track use across the middle of the strip, by layer of the global route's guides
+.PHONY: top-route-report
+top-route-report: $(TOP)/reports/8_grt_tracks.rpt
+
+$(TOP)/reports/8_grt_tracks.rpt: $(TOP)/8_route.odb flow/txf_top/report.tcl
+	@$(call run_stage,$(TOP_ENV) REPORT_STAGE=8_grt $(top_openroad) flow/txf_top/report.tcl,$(TOP)/8_grt_report.log)
+	@cat $@

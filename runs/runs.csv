@@ -20,3 +20,8 @@ txf_top_cts_2,txf_top,clock tree,-0.0598,-0.7605,0.0125,,,,,own tree to the part
 txf_top_place_4,txf_top,placement,0.0013,0.0,0.00092,,,,f3f2eac,slot-map registers anchored at their partition
 txf_top_cts_3,txf_top,clock tree,0.0010,0.0,-0.0210,,,4379.7,f3f2eac,three lane_valid inputs miss hold at FF; placement parasitics
 txf_sc_signoff_5,txf_sc,sign-off (whole),0.0466,0.0,0.0128,0,0,1885.3,35fc716,SIGNOFF PASS: 27 checks; mutants 27 of 30 by the design's own bench
+txf_top_grt_2,txf_top,global route (probe),0.0010,0.0,-0.0210,762054,,4379.7,f3f2eac,two rounds; band at density 0.55 full; M6 over the partitions counted at 45%
+txf_top_grt_3,txf_top,global route (probe),-0.0020,-0.0112,-0.0129,168639,,4371.8,,density 0.35; two rounds
+txf_top_grt_4,txf_top,global route (probe),-0.0020,-0.0112,-0.0129,60891,,4371.8,df098b3,partition view without M5 obstructions and M5 obstructed over the partitions; two rounds
+txf_top_grt_5,txf_top,global route,-0.0020,-0.0112,-0.0129,340,,4371.8,,fifteen rounds with the tree's spacing rules dropped; repair_design on global-route parasitics stopped after 18 minutes without progress
+txf_top_cts_4,txf_top,clock tree,-0.0020,-0.0112,-0.0129,,,4371.8,df098b3,placement density 0.35; three lane_valid inputs miss hold at FF; placement parasitics

@@ -1,5 +1,5 @@
 # written by scripts/bump_sites.py from build/txf_top/3_pdn.odb
-# die 845.748 x 102.060 um, 24 x 3 bumps per rail on M9
+# die 631.206 x 102.060 um, 18 x 3 bumps per rail on M9
 [power]
 sources.VDD = [
     ["M9", 11.796, 16.030],
@@ -20,12 +20,6 @@ sources.VDD = [
     ["M9", 536.796, 16.030],
     ["M9", 571.796, 16.030],
     ["M9", 606.796, 16.030],
-    ["M9", 641.796, 16.030],
-    ["M9", 676.796, 16.030],
-    ["M9", 711.796, 16.030],
-    ["M9", 746.796, 16.030],
-    ["M9", 781.796, 16.030],
-    ["M9", 816.796, 16.030],
     ["M9", 11.796, 51.030],
     ["M9", 46.796, 51.030],
     ["M9", 81.796, 51.030],
@@ -44,12 +38,6 @@ sources.VDD = [
     ["M9", 536.796, 51.030],
     ["M9", 571.796, 51.030],
     ["M9", 606.796, 51.030],
-    ["M9", 641.796, 51.030],
-    ["M9", 676.796, 51.030],
-    ["M9", 711.796, 51.030],
-    ["M9", 746.796, 51.030],
-    ["M9", 781.796, 51.030],
-    ["M9", 816.796, 51.030],
     ["M9", 11.796, 86.030],
     ["M9", 46.796, 86.030],
     ["M9", 81.796, 86.030],
@@ -67,13 +55,7 @@ sources.VDD = [
     ["M9", 501.796, 86.030],
     ["M9", 536.796, 86.030],
     ["M9", 571.796, 86.030],
-    ["M9", 606.796, 86.030],
-    ["M9", 641.796, 86.030],
-    ["M9", 676.796, 86.030],
-    ["M9", 711.796, 86.030],
-    ["M9", 746.796, 86.030],
-    ["M9", 781.796, 86.030],
-    ["M9", 816.796, 86.030]
+    ["M9", 606.796, 86.030]
 ]
 sources.VSS = [
     ["M9", 29.296, 16.030],
@@ -94,12 +76,6 @@ sources.VSS = [
     ["M9", 554.296, 16.030],
     ["M9", 589.296, 16.030],
     ["M9", 624.296, 16.030],
-    ["M9", 659.296, 16.030],
-    ["M9", 694.296, 16.030],
-    ["M9", 729.296, 16.030],
-    ["M9", 764.296, 16.030],
-    ["M9", 799.296, 16.030],
-    ["M9", 834.296, 16.030],
     ["M9", 29.296, 51.030],
     ["M9", 64.296, 51.030],
     ["M9", 99.296, 51.030],
@@ -118,12 +94,6 @@ sources.VSS = [
     ["M9", 554.296, 51.030],
     ["M9", 589.296, 51.030],
     ["M9", 624.296, 51.030],
-    ["M9", 659.296, 51.030],
-    ["M9", 694.296, 51.030],
-    ["M9", 729.296, 51.030],
-    ["M9", 764.296, 51.030],
-    ["M9", 799.296, 51.030],
-    ["M9", 834.296, 51.030],
     ["M9", 29.296, 86.030],
     ["M9", 64.296, 86.030],
     ["M9", 99.296, 86.030],
@@ -141,11 +111,5 @@ sources.VSS = [
     ["M9", 519.296, 86.030],
     ["M9", 554.296, 86.030],
     ["M9", 589.296, 86.030],
-    ["M9", 624.296, 86.030],
-    ["M9", 659.296, 86.030],
-    ["M9", 694.296, 86.030],
-    ["M9", 729.296, 86.030],
-    ["M9", 764.296, 86.030],
-    ["M9", 799.296, 86.030],
-    ["M9", 834.296, 86.030]
+    ["M9", 624.296, 86.030]
 ]

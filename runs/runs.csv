@@ -25,3 +25,4 @@ txf_top_grt_3,txf_top,global route (probe),-0.0020,-0.0112,-0.0129,168639,,4371.
 txf_top_grt_4,txf_top,global route (probe),-0.0020,-0.0112,-0.0129,60891,,4371.8,df098b3,partition view without M5 obstructions and M5 obstructed over the partitions; two rounds
 txf_top_grt_5,txf_top,global route,-0.0020,-0.0112,-0.0129,340,,4371.8,,fifteen rounds with the tree's spacing rules dropped; repair_design on global-route parasitics stopped after 18 minutes without progress
 txf_top_cts_4,txf_top,clock tree,-0.0020,-0.0112,-0.0129,,,4371.8,df098b3,placement density 0.35; three lane_valid inputs miss hold at FF; placement parasitics
+txf_top_cts_5,txf_top,clock tree,-0.0030,-0.0200,-0.0122,,,4360.3,,delay buffers side by side at the tap: 25 ps each instead of 63 to 88; placement parasitics; scratch run of the committed stage

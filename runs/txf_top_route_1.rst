@@ -36,3 +36,8 @@ for 78 of bounding box on one of them)::
 The next run needs the delay buffers placed side by side at the tap, the clock nets routed ahead
 of the signals with their spacing rules, and the repair after global routing back in a form that
 finishes.
+
+The clock-tree stage now places each delay buffer beside its driver. A run of that stage on the
+same placement (placement parasitics) gave five buffers of about 25 ps each, registers 782 ps
+behind the partition pins' 518.6 ps (lead 282.6 ps for 281.6), setup -3.0 ps at SS and hold
+-12.2 ps at FF. It has not been routed.

@@ -68,7 +68,8 @@ set root_load [[$block findInst partition_clock_] findITerm A]
 
 # Balance at the registers: each partition pin leads the top's registers by the partition's own
 # insertion delay at SS, which its view gives as max_clock_tree_path. Whichever side is early gets
-# buffers at its head, one at a time, until the two are within half a buffer's delay.
+# buffers at its head, one at a time, until the two are within half a buffer's delay. Stacked at
+# one spot for the legalizer, the first such chain ended up spread over 80 um of band.
 set view [lsearch -inline $::env(LIB_SS) *txf_sc_ss.lib]
 set file [open $view]
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $file] -> insertion
@@ -97,10 +98,12 @@ proc delay_loads {net loads name} {
     $iterm disconnect
     $iterm connect $output
   }
+  # beside the net's driver, so that the chain stays in one place and its loads keep their wires
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $output
-  set box [[lindex $loads 0] getBBox]
-  $inst setLocation [$box xMin] [$box yMin]
+  lassign [$driver getLocation] x y
+  $inst setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
   $inst setPlacementStatus PLACED
   return $output
 }

@@ -15,77 +15,92 @@ The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`, `d
 
 ## Status
 
-The design is **not signed off**. The RTL behind every figure is that of commit 0a18909, unchanged since; the
-partition's layout figures come from the flow of commit 7593824. Each row names its run.
+The design is **not signed off**. The RTL is frozen at commit 0a18909 (see below). The partition's
+figures come from its whole `signoff` run at commit 35fc716, which gives **SIGNOFF PASS** (runs/txf_sc_signoff_5.rst);
+the top's from the flow at commit 236676b, whose detailed route had not finished when this was written. Each row names its run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| line rate per subcarrier, DP-16QAM | at least 128 Gb/s | 128.0 Gb/s | bench `workload` (signoff `--only bench`) |
+| line rate per subcarrier, DP-16QAM | at least 128 Gb/s | 128.0 Gb/s | bench `workload` |
 | latency, lane to symbol | at most 142, equal in every format | 138 in DP-QPSK, DP-8QAM and DP-16QAM | bench `latency_qpsk`, `latency_8qam`, `workload` |
-| bench runs | all pass, under 40 s together | 11 of 11, about 4 s | signoff `--only lock,design,bench`, txf_top |
-| mutants | 26 of 30 and 14 of 20 | txf_top 29 of 30; txf_sc 24 of 30 (open) | signoff `--only lock,design,bench,mutants` in `make ci`, both levels |
-| txf_sc setup at SS, placed | WNS no worse than -50 ps | +30.4 ps | `make sc-place`, runs/txf_sc_place_1.rst |
-| txf_top setup at SS, placed | WNS no worse than -50 ps | +10.1 ps (ideal clocks), hold +0.06 ps | `make top-place`, runs/txf_top_place_2.rst |
-| txf_sc setup / hold after routing | 0 ps | +46.6 ps setup at SS, +12.8 ps hold at FF | `make sc-final`, runs/txf_sc_signoff_1.rst (layout rerun) |
-| partition utilization | 53% | 54.2% placed (58.8% after the tree and hold repair) | `make sc-place` |
-| regfile channels | at most 12 um | 11.9 um | `make ci-floorplan` |
-| SLVT share | at most 28% of cells | 0% | `make sc-synth`, `make top-synth` |
-| cells, whole design | about 194,000 (estimate) | about 101,000 after synthesis (8 x 10,598 + 16,308); about 128,000 placed (8 x 12,940 routed + 24,602): below the estimate | synthesis and placement of both levels |
+| latency, lane port to partition pin | at most 5 cycles | 3 registers on every lane and partition | `make target-latency` |
+| bench runs | all pass | 11 of 11 (top), 3 of 3 (partition bench) | `make ci` |
+| mutants | 26 of 30 and 14 of 20 (control) | txf_sc 27 of 30 by its own bench (28 with the partition bench), txf_top 29 of 30 | `make ci`, runs/txf_sc_signoff_5.rst |
+| coverage | 90% of lines and branches | txf_sc 99.8% / 99.4%, txf_top 99.4% / 99.1% | `make ci` |
+| txf_sc setup at SS, routed and extracted | 0 ps | +46.6 ps | runs/txf_sc_signoff_5.rst |
+| txf_sc hold at FF | 0 ps | +12.8 ps | runs/txf_sc_signoff_5.rst |
+| txf_sc IR drop | 0.8% (level's share) | 0.76% (estimate, macro power assumed) | runs/txf_sc_signoff_5.rst |
+| txf_sc DRC, LVS | clean | clean in every judged rule | runs/txf_sc_signoff_5.rst |
+| partition utilization | 53% | 54.2% placed, 58.8% routed (**miss**) | `make target-utilization` |
+| plain channels | at most 12 um | 11.9 um | `make target-channels` |
+| SLVT share | at most 28% of cells | 0% at both levels | `make target-slvt` |
+| partition insertion delay at SS | 200 ps (specification) | 286 ps mean, 329 ps latest (**miss**) | `make target-insertion` |
+| txf_top setup / hold after the tree | 0 ps | -2.0 ps at SS / -12.9 ps at FF on three `lane_valid` inputs (placement parasitics) | runs/txf_top_cts_1.rst |
+| txf_top global route | no overflow | 340 after fifteen rounds (**miss**); setup -625.7 ps at SS on its parasitics (**miss**) | runs/txf_top_grt_2.rst, runs/txf_top_route_1.rst |
+| txf_top routed, GDS, whole `signoff` run | SIGNOFF PASS | not reached in this session (**open**) | runs/txf_top_route_1.rst |
+| cells, whole design | about 194,000 (estimate) | about 133,000 placed (8 x 12,940 routed + 29,157) | flow of both levels |
 | SRAMs | 48 | 48 (32 regfiles, 16 parameter macros) | |
+
 
 ## Closed and open
 
 Closed:
 
-- Specification (`doc/specification.rst`), interface (`doc/interface.rst`) and the review table
-  (`doc/design_review.rst`), with the second review's six cases.
-- RTL of both levels at full size, with `NUM_SC` = 8. The first synthesis gave 10,598 cells per partition
-  and 16,308 at the top, about half the estimates of 22,000 and 18,000. Eight partitions are the plan's
-  maximum and the count nearest 194,000, so `NUM_SC` stays 8; the design is smaller than estimated and
-  was neither padded nor cut. The partition outline follows from the 53% utilization target at the
-  strip's 84 um height: 67.0 x 84.0 um instead of the planned 94 x 84 um, so the strip is
-  631 x 102 um instead of about 844 x 102 um.
-- Reference model (`make model`, ten cases) and the testbench: eleven runs, all passing.
-- Both levels placed at full size at SS within the period: txf_sc +30.4 ps, txf_top +10.1 ps
-  (ideal clocks, scan flops, clock gates, 5% OCV, 30 ps uncertainty).
-- txf_sc routed to GDS (`make sc-final`): every layout, netlist and timing check of a whole `signoff`
-  run passes (runs/txf_sc_signoff_1.rst, repeated in txf_sc_signoff_2.rst), including DRC, LVS, setup and hold at SS and FF in both
-  modes, port-register skew (23 ps of 30), clock slew and IR drop (0.76% of 0.8%, an estimate, since
-  the macros' power is the specification's assumption).
-- Track use across the middle of the strip from the placed top: 1,441 nets against 2,140 free
-  horizontal tracks (67%), 1,073 of them east-west signals (runs/txf_top_place_2.rst).
+- Specification, interface and review table (`doc/`), with the measured clock tree, the routing of the
+  strip and the verification plan.
+- RTL of both levels at full size with `NUM_SC` = 8. The design is about two thirds of the estimated
+  194,000 cells; it was neither padded nor cut.
+- **RTL freeze at commit 0a18909.** The RTL files have not changed since. Later RTL changes need a reason
+  from a report, a review or a failing test.
+- Testbench and the partition's own bench, coverage and mutants in CI; the scan shift simulation of every
+  chain and the four-state reset simulation pass at both levels (the partition on its routed netlist, the top on
+  a placed netlist of this flow before the last placement change).
+- txf_sc: whole `signoff` run passes, 27 checks, in both modes at every corner (runs/txf_sc_signoff_5.rst).
+- txf_top: clock tree with the partition pins on a balanced tree of their own, within 1 ps of each other,
+  and the registers delayed by the partition's insertion (runs/txf_top_cts_1.rst); global route with the
+  partition view that lets the router count M6 over the partitions (runs/txf_top_grt_2.rst).
 
-Open (listed in `signoff/pending` where `signoff` judges them):
+Open (the first two are rows of `signoff/pending`; the top has no whole run yet, so its misses are listed here):
 
-- Mutants in the partition: the bench catches 24 of 30 drawn in the partition's modules, against 26.
-  The survivors are the read-back of `CAL_LEN` and `SF_LEN`, a read of an address that the top refuses
-  before it reaches the partition, the take epoch that only an assertion observes, and two clock-gate
-  enable terms that change nothing the bench can see. At the top the bench catches 29 of 30.
-  Line and branch coverage of all runs is 99.4% and 99.1%.
-- Coverage passes in the partition's second whole run (runs/txf_sc_signoff_2.rst) but is not in CI yet,
-  and the RTL is not frozen.
-- Gate simulation of the partition passes (22 of 22 on the synthesized and final netlists) after a bench fix,
-  in a run of its own; the top's has not been run.
-- txf_top: clock tree with the partitions' insertion delay as sink latency, routing, GDS and the whole
-  `signoff` run have not been done. The first trial global route (on the earlier placement) overflowed;
-  the current placement has not been routed.
-- Flat timing across both levels, the scan shift simulation, the four-state reset simulation as a
-  committed script, and the project's own scripts for SLVT share, channel widths, port-to-partition
-  latency and port-register skew at the top.
-- The late change (six marker words) as an ECO on the frozen partition.
-- `make signoff` (every level to GDS and the whole `signoff` run) is not written yet. `runs/signoff.csv`
-  holds the partition's figures from runs/txf_sc_signoff_2.rst only.
+- Partition utilization 58.8% after routing against 53%; the outline is sized at 53% from the scan
+  netlist and the clock tree and hold buffers add 4.4 points.
+- Partition insertion delay 286 ps mean against the specification's 200 ps, so the top's registers sit
+  at about 800 ps against 600 ps in all.
+- txf_top: the detailed route, fill, GDS and the whole `signoff` run of the top have not landed. The first
+  detailed route had 12,762 violations after its first pass and was still running. On global-route
+  parasitics the top's clock tree reads 1,088 ps at the registers, and setup misses by 626 ps at SS,
+  because the clock nets took detours in the congested band and the delay buffers at the head of the
+  register tree ended up apart (runs/txf_top_route_1.rst). The clock-tree stage now places those buffers
+  side by side; the clock nets still need routing ahead of the signals, and the repair after global
+  routing needs a form that finishes.
+- Flat timing has run on the placed top only, as a trial without the top's parasitics: inside the
+  partitions setup +46.6 ps and hold +12.8 ps, as in the partition's own run. The final run waits for
+  the routed top.
+- The top's scan shift (17 chains) and four-state gate simulation pass on the placed netlist, not yet on
+  a routed one. IR drop and the track count of the routed top are not measured.
+- `make signoff` is written and has not been run end to end.
+- The late change (six marker words) as an ECO on the frozen partition has not been started.
+
 
 ## Running
 
-The test command is `make ci`, which `.ci/run` calls. It runs `signoff lock`, the testbench through
-`signoff run --only lock,design,bench,mutants` at both levels, the partition flow through global placement with its
-checks, `signoff run --early` at both levels and the floorplan check `scripts/check_floorplan.py`.
+The test command is `make ci`, which `.ci/run` calls. It runs `signoff lock`, the testbenches through
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through global
+placement with its checks, `signoff run --early` at both levels and the floorplan check
+`scripts/check_floorplan.py`.
 
-Other targets: `make model` (reference model on `tests/cases`), `make sc-place`, `make sc-final`,
-`make top-place`.
+| target | what it builds or runs |
+|---|---|
+| `make signoff` | both levels from a clean checkout to GDS, the hand-off views, the whole `signoff` run of each level and the project's own scripts; hours, outside CI |
+| `make sc-final`, `make top-final` | the partition or the top to GDS, a database per stage |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make targets` | partition utilization, channel widths, SLVT share, lane port to partition latency, partition insertion delay |
+| `make scan-shift-sc`, `make scan-shift-top` | a pattern through every scan chain of the gate netlist |
+| `make xprop` | four-state reset simulation in Icarus, RTL and gate netlists |
+| `make flat-timing` | both levels' netlists and parasitics in one timing run, func and shift at SS and FF |
+| `make model` | reference model on `tests/cases` |
 
 The project needs these tools, all installed on the build machine: the `signoff` command (version 1.6d), which is
-the project's sign-off and is never replaced by the project's own checks; OpenROAD, Yosys with `read_slang`,
-Verilator, KLayout and Python 3. The ASAP7 views are read from OpenROAD-flow-scripts' platform folder
-(`$FLOW_HOME/platforms/asap7`) in place.
+the project's sign-off and is never replaced by the project's own checks; OpenROAD with OpenSTA, Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. The ASAP7 views are read from
+OpenROAD-flow-scripts' platform folder (`$FLOW_HOME/platforms/asap7`) in place.

@@ -40,3 +40,5 @@ setup WNS at SS after the tree         +1.0 ps       +1.0 ps       -3.6 ps      
 The remaining overflow at 0.35 lay over the partitions in the middle of the strip (x from 250 to
 500 um) on M6, where the router counted less than half the tracks. The flow takes a target density
 of 0.35 with the partition view above; a target of 0.30 gave 188,943 with more wire (2,064,678).
+
+The placement at 0.35 is drawn in doc/images/txf_top_placed.png (cell outlines only): the band logic now fills the channels between the partitions.

@@ -473,6 +473,13 @@ derives the width in the same way from the cell area after the scan swap, so
 the outline, the die and the channel positions follow the measured count. The
 regfile pairs set a floor of 58 um plus the keep-outs.
 
+Utilization counts standard cells, taps and macros over the core area, and
+leaves fillers out. It is held to 53% within 2 points, on the placed partition
+in CI and on the routed partition by ``make target-utilization``. The routed
+partition is at 58.8%, because the clock tree (1.6 points) and the hold
+buffers at the macro inputs (2.8 points) come after the outline is sized; this
+miss is listed in signoff/pending.
+
 Floorplan
 ---------
 

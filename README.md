@@ -53,8 +53,8 @@ Closed:
 - **RTL freeze at commit 0a18909.** The RTL files have not changed since. Later RTL changes need a reason
   from a report, a review or a failing test.
 - Testbench and the partition's own bench, coverage and mutants in CI; the scan shift simulation of every
-  chain and the four-state reset simulation pass at both levels (the partition on its routed netlist, the top on
-  a placed netlist of this flow before the last placement change).
+  chain and the four-state reset simulation pass at both levels: the partition on its routed netlist, the top on its
+  current placed netlist with the eight routed partitions (17 chains, 3,223 shift cycles).
 - txf_sc: whole `signoff` run passes, 27 checks, in both modes at every corner (runs/txf_sc_signoff_5.rst).
 - txf_top: clock tree with the partition pins on a balanced tree of their own, within 1 ps of each other,
   and the registers delayed by the partition's insertion (runs/txf_top_cts_1.rst); global route with the
@@ -76,8 +76,8 @@ Open (the first two are rows of `signoff/pending`; the top has no whole run yet,
 - Flat timing has run on the placed top only, as a trial without the top's parasitics: inside the
   partitions setup +46.6 ps and hold +12.8 ps, as in the partition's own run. The final run waits for
   the routed top.
-- The top's scan shift (17 chains) and four-state gate simulation pass on the placed netlist, not yet on
-  a routed one. IR drop and the track count of the routed top are not measured.
+- The top's scan shift and four-state gate simulation have run on the placed netlist, not on a routed
+  one. IR drop and the track count of the routed top are not measured.
 - `make signoff` is written and has not been run end to end.
 - The late change (six marker words) as an ECO on the frozen partition has not been started.
 

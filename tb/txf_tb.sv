@@ -877,6 +877,7 @@ module txf_tb;
     #(13.7);
     rst_core_n = 1'b1;
     core_reset_end();
+    $asserton(0, dut);
     wait_cycles(4);
   endtask
 
@@ -1434,7 +1435,11 @@ module txf_tb;
     cfg_check(5, REG_SF_LEN, 28'h1FFF);
   endtask
 
+  // The design's own assertions judge from the end of the first reset. A netlist run starts the
+  // partitions' reset registers from random values, so before that reset has reached them their
+  // state is arbitrary.
   initial begin
+    $assertoff(0, dut);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
     case (test_name)

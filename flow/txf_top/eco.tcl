@@ -75,6 +75,16 @@ for {set round 0} {$round < 6} {incr round} {
     [sta::time_sta_ui [sta::worst_slack_scene ss max]] [sta::time_sta_ui $hold_after]]
 }
 puts "eco: [llength $swapped] cells to LVT"
-write_db $out/8_eco.odb
+
+# Extraction drops the detailed router's patches from the database in memory, so the swaps go onto
+# the routed database read again, which is written as the stage's result.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $out/8_route.odb
+set routed_block [[$routed getChip] getBlock]
+foreach entry $swapped {
+  set inst [lindex $entry 0]
+  [$routed_block findInst [$inst getName]] swapMaster [$routed findMaster [[$inst getMaster] getName]]
+}
+odb::write_db $routed $out/8_eco.odb
 top_stage_report 8_eco
 top_path_report 8_eco

@@ -100,8 +100,11 @@ proc mean_arrival {pins} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-proc delay_loads {net loads name} {
-  set inst [odb::dbInst_create [ord::get_db_block] $::delay_buffer $name]
+proc delay_loads {net loads name {master ""}} {
+  if {$master eq ""} {
+    set master $::delay_buffer
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   set output [odb::dbNet_create [ord::get_db_block] ${name}_clock]
   $output setSigType CLOCK
   foreach iterm $loads {
@@ -121,7 +124,11 @@ set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt]
 
 set partition_head $trunk
 set partition_entry $root_load
-set register_head $trunk
+# The register tree's first branches get a root buffer of their own, and the register side's delay
+# buffers go in front of it. When the last delay buffer drove both branches itself, the west half
+# of the strip was clocked 85 ps after the east half once routed (runs/txf_top_signoff_1.rst).
+set register_feed $trunk
+set register_root ""
 for {set round 0} {$round < 24} {incr round} {
   estimate_parasitics -placement
   set register_mean [mean_arrival $registers]
@@ -137,9 +144,12 @@ for {set round 0} {$round < 24} {incr round} {
     if {$first} {
       set partition_entry [[$block findInst partition_clock_delay_$round] findITerm A]
     }
+  } elseif {$register_root eq ""} {
+    set loads [lmap iterm [$trunk getITerms] {expr {[$iterm isInputSignal] && $iterm ne $partition_entry ? $iterm : [continue]}}]
+    delay_loads $trunk $loads register_clock_root $::buffer
+    set register_root [[$block findInst register_clock_root] findITerm A]
   } else {
-    set loads [lmap iterm [$register_head getITerms] {expr {[$iterm isInputSignal] && $iterm ne $partition_entry ? $iterm : [continue]}}]
-    set register_head [delay_loads $register_head $loads register_clock_delay_$round]
+    set register_feed [delay_loads $register_feed [list $register_root] register_clock_delay_$round]
   }
 }
 detailed_placement

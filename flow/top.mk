@@ -85,7 +85,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum $(TOP)/1_synth.v
 	@$(call run_stage,$(TOP_ENV) $(top_openroad) flow/txf_top/floorplan.tcl,$(TOP)/2_floorplan.log)
 
 $(TOP)/3_pdn.sum: $(TOP)/2_floorplan.sum FORCE
-	@$(call stage_sum,$< flow/pdn.tcl flow/txf_top/pdn.tcl,$(TOP_ENV))
+	@$(call stage_sum,$< flow/pdn.tcl flow/txf_top/pdn.tcl flow/txf_top/partitions.tcl,$(TOP_ENV))
 
 $(TOP)/3_pdn.odb: $(TOP)/3_pdn.sum $(TOP)/2_floorplan.odb
 	@echo "$(notdir $@)"

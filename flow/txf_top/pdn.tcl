@@ -75,8 +75,13 @@ add_pdn_stripe -grid partition -layer M7 -width $strap_width -spacing $column_sp
 add_pdn_connect -grid partition -layers {M5 M7} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid partition -layers {M7 M8}
 
-# connect and build
+# The top reads the partition without its M5 obstructions, and pdngen would then run the top's M5
+# straps across the partitions, over the partition's own M5. M5 is obstructed over each partition
+# while the grid is built.
+source flow/txf_top/partitions.tcl
+obstruct_partition_m5
 pdngen
+unobstruct_partition_m5
 
 # via stacks onto each partition's supply pins
 set report [open $::out/reports/3_pdn_stacks.rpt w]

@@ -411,7 +411,11 @@ branches of 160 and 80 um took detours in the congested band and read 150 to
 balanced at the registers, not at the partition pins: delay buffers at the head
 of the register tree make it trail the partition pins by the partition's own
 insertion delay at SS, which the partition's timing view gives as
-``max_clock_tree_path``. What remains between the levels is carried in the
+``max_clock_tree_path``. The register tree's two first branches hang on a BUFx12
+root of their own, and the delay buffers stand in front of it, each one row above
+the last. When the last BUFx4 of the chain drove both branches, the west half of
+the strip was clocked 85 ps after the east half once routed
+(runs/txf_top_signoff_1.rst). What remains between the levels is carried in the
 partition port budgets and checked by flat timing. The partition pins are kept
 off the tree builder because it gave them a one-level tree of its own, whose
 leaf nets reached four pins each (runs/txf_top_cts_1.rst).
@@ -635,7 +639,9 @@ The top is routed in four stages, each with a database of its own:
   wire; a round that makes hold at FF worse is taken back. On the routed database
   an incremental global route of the 8,006 nets that a repair with new cells had
   touched had not ended after 40 minutes, so new cells are added before the
-  detailed route only.
+  detailed route only. Extraction drops the detailed router's patches from the
+  database in memory, so the swaps are applied to the routed database read again,
+  and that copy is the stage's result.
 - Final (``9_final``): fillers, checks, extraction, and the GDS with each
   partition's own layout merged in.
 
@@ -648,7 +654,8 @@ layer   use
 M1, M2  cell rails, in partitions and at the top
 M5      partition straps, 0.12 um wide, over the whole partition with the
         macros included (their supply pins are on M4), one pair every 2.16 um,
-        and the top's straps over the band and the west block
+        and the top's straps over the band, the channels and the west block,
+        which stop at each partition's edge
 M6      via landings only, in the via-stack rows
 M7      top straps over the M5 straps of each partition
 M8, M9  power mesh of the top, fed from bumps on M9

@@ -32,3 +32,7 @@ txf_top_grt_6c,txf_top,global route (probe),-0.5768,-116.346,-0.1422,,,4779.0,72
 txf_top_route_2_grt,txf_top,global route,-0.4738,-66.327,-0.1166,451,,4381.4,de68227,pin stage at the mean of its pins; repeaters in the partition tree; pin access; no repair on global-route parasitics
 txf_top_signoff_probe_1,txf_top,routed probe (extracted),-0.5360,-141.426,-0.0928,,1,4360.3,721ce7f,route of run A of txf_top_grt_6; signoff --only logic layout timing lvs on a scratch configuration; threshold ECO then -0.391 ns
 txf_top_route_2,txf_top,routed (extracted) and signoff subset,-0.6397,-55.269,-0.1729,,6,4381.4,dc89c81,twenty detailed-route iterations; threshold ECO 3056 cells to LVT; signoff --only logic layout timing lvs: electrical slack lvs ir routing fail; flat func SS -1.005 ns
+txf_top_signoff_1,txf_top,whole signoff run (routed top of txf_top_route_2),-0.6397,-55.269,-0.1298,,6,4381.4,5214f0f,SIGNOFF FAIL in 17 min 45 s: gatesim (bench fixed in 3f39b0d) electrical slack clocks ir lvs routing drc fail; routing and GDS markers traced to patches dropped by the ECO stage (fixed in fd28fd6)
+txf_top_grt_7a,txf_top,global route (probe),-0.6501,-46.848,-0.1421,455,,4374.4,5214f0f,register tree with -distance_between_buffers 50: no better
+txf_top_grt_7b,txf_top,global route (probe),-0.5483,-48.839,-0.2770,5134,,4987.7,5214f0f,as 7a and signal wires estimated at 1.5 times their RC for repair: 2600 more buffers, overflow 5134; clock spread +302 ps
+txf_top_grt_7c,txf_top,global route (probe),-0.4716,-65.743,-0.1072,436,,4383.9,5214f0f,register tree root of its own ahead of the balance delays: clock spread +115 ps against +171; taken into the flow (52abbd9)

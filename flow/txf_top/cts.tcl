@@ -111,12 +111,14 @@ proc delay_loads {net loads name {master ""}} {
     $iterm disconnect
     $iterm connect $output
   }
-  # beside the net's driver, so that the chain stays in one place and its loads keep their wires
+  # One row above the net's driver, so that the chain stays in one place and its loads keep their
+  # wires. The VSS drop peaked at the clock root, where the chain stood in a single row of the
+  # channel (runs/txf_top_signoff_1.rst).
   set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $output
   lassign [$driver getLocation] x y
-  $inst setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+  $inst setLocation $x [expr {$y + [$master getHeight]}]
   $inst setPlacementStatus PLACED
   return $output
 }

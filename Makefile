@@ -18,16 +18,18 @@ include ci.mk
 # shows every miss; it takes hours and stays out of CI.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS ?= 4
+# SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) sc-final sc-views top-final handoff
 	$(MAKE) -k signoff-sc signoff-top signoff-scripts
 
 .PHONY: signoff-sc signoff-top signoff-scripts
 signoff-sc:
-	$(SIGNOFF) run signoff/txf_sc.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/txf_sc
+	$(SIGNOFF) run signoff/txf_sc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/txf_sc
 
 signoff-top:
-	$(SIGNOFF) run signoff/txf_top.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/txf_top
+	$(SIGNOFF) run signoff/txf_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/txf_top
 
 signoff-scripts:
 	$(MAKE) -k targets scan-shift-sc xprop-sc-rtl xprop-top-rtl xprop-sc-gate flat-timing \

@@ -36,3 +36,7 @@ txf_top_signoff_1,txf_top,whole signoff run (routed top of txf_top_route_2),-0.6
 txf_top_grt_7a,txf_top,global route (probe),-0.6501,-46.848,-0.1421,455,,4374.4,5214f0f,register tree with -distance_between_buffers 50: no better
 txf_top_grt_7b,txf_top,global route (probe),-0.5483,-48.839,-0.2770,5134,,4987.7,5214f0f,as 7a and signal wires estimated at 1.5 times their RC for repair: 2600 more buffers, overflow 5134; clock spread +302 ps
 txf_top_grt_7c,txf_top,global route (probe),-0.4716,-65.743,-0.1072,436,,4383.9,5214f0f,register tree root of its own ahead of the balance delays: clock spread +115 ps against +171; taken into the flow (52abbd9)
+txf_top_grt_7d,txf_top,global route (probe),-0.7337,-62.485,-0.2673,9581,,5027.6,52abbd9,as 7c and repair_design with a slew margin of 50% and a capacitance margin of 30%: 5200 more buffers; clock spread +347 ps
+txf_top_route_3_grt,txf_top,global route,-0.5264,-82.984,-0.1420,424,,4383.7,e9ee354,grid without M5 over the partitions; register tree root of its own; balance delays a row apart
+txf_top_route_3,txf_top,routed (extracted),-0.4402,-51.690,-0.1643,,6,4383.7,e9ee354,twenty detailed-route iterations; ECO 3205 cells to LVT with the router's patches kept
+txf_top_signoff_2,txf_top,whole signoff run (route 3) in make signoff,-0.4402,-51.690,-0.1137,,6,4383.7,4e58a78,SIGNOFF FAIL: slack electrical clocks routing lvs fail; levels failed on a stale scratch report and passes alone; drc ir gatesim pass; txf_sc SIGNOFF PASS; flat func SS -0.751 ns

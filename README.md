@@ -17,20 +17,21 @@ The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`, `d
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 0a18909 (see below). The partition's
-figures come from its whole `signoff` run at commit 35fc716, which gives **SIGNOFF PASS** (runs/txf_sc_signoff_5.rst).
-The top's come from its routed flow at commit dc89c81 (runs/txf_top_route_2.rst): routed, ECO,
-GDS with the partitions merged, flat timing and most `signoff` checks; the top has no whole `signoff`
-run in one go yet (the function group, which passes in CI, was left out, and DRC ran on its own). A probe on an earlier route is in
-runs/txf_top_signoff_probe_1.rst. Each row names its run.
+The design is **not signed off**. The RTL is frozen at commit 0a18909 (see below). The figures below
+come from `make signoff` at commit 4e58a78 (runs/txf_top_signoff_2.rst), which ran the whole `signoff`
+run of each level and the project's own scripts on the partition at its signed-off state and on the
+top as routed by runs/txf_top_route_3.rst: **txf_sc gives SIGNOFF PASS** (27 checks, also
+runs/txf_sc_signoff_5.rst), and txf_top gives SIGNOFF FAIL with 23 checks passed. Every miss of the
+top stands in `signoff/pending`; its levels check failed on a stale partition report left in the
+build folder and passes on its own. Each row names its run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | line rate per subcarrier, DP-16QAM | at least 128 Gb/s | 128.0 Gb/s | bench `workload` |
 | latency, lane to symbol | at most 142, equal in every format | 138 in DP-QPSK, DP-8QAM and DP-16QAM | bench `latency_qpsk`, `latency_8qam`, `workload` |
-| latency, lane port to partition pin | at most 5 cycles | 3 registers on every lane and partition | `make target-latency` |
-| bench runs | all pass | 11 of 11 (top), 3 of 3 (partition bench) | `make ci` |
-| mutants | 26 of 30 and 14 of 20 (control) | txf_sc 27 of 30 by its own bench (28 with the partition bench), txf_top 29 of 30 | `make ci`, runs/txf_sc_signoff_5.rst |
+| latency, lane port to partition pin | at most 5 cycles | 3 registers on every lane and partition | runs/txf_top_signoff_2.rst |
+| bench runs | all pass | 11 of 11 (top), 3 of 3 (partition bench); gate netlists of both levels from random starts | runs/txf_top_signoff_2.rst |
+| mutants | 26 of 30 and 14 of 20 (control) | txf_sc 27 of 30 by its own bench (28 with the partition bench), txf_top 29 of 30 and 18 of 20 | runs/txf_top_signoff_2.rst |
 | coverage | 90% of lines and branches | txf_sc 99.8% / 99.4%, txf_top 99.4% / 99.1% | `make ci` |
 | txf_sc setup at SS, routed and extracted | 0 ps | +46.6 ps | runs/txf_sc_signoff_5.rst |
 | txf_sc hold at FF | 0 ps | +12.8 ps | runs/txf_sc_signoff_5.rst |
@@ -40,16 +41,19 @@ runs/txf_top_signoff_probe_1.rst. Each row names its run.
 | plain channels | at most 12 um | 11.9 um | `make target-channels` |
 | SLVT share | at most 28% of cells | 0% at both levels | `make target-slvt` |
 | partition insertion delay at SS | 200 ps (specification) | 286 ps mean, 329 ps latest (**miss**) | `make target-insertion` |
-| txf_top setup / hold after the tree | 0 ps | -1.8 ps at SS / -21.8 ps at FF (placement parasitics) | runs/txf_top_route_2.rst |
-| txf_top global route | no overflow, timing nearly met | 451 gcells after fifteen rounds; setup -473.8 ps at SS, hold -116.6 ps at FF on its parasitics (**miss**) | runs/txf_top_route_2.rst |
-| horizontal tracks across the middle of the strip | fit | 61% of the free tracks (48% for east-west signals), from the global route | runs/txf_top_route_2.rst |
-| txf_top routed and extracted, after the ECO | 0 ps | setup -639.7 ps at SS, hold -129.8 ps at SS and -126.1 ps at FF (**miss**) | runs/txf_top_route_2.rst |
-| txf_top flat timing, func | 0 ps | setup -1,005.1 ps at SS, hold -152.6 ps at FF; inside the partitions +46.6 / +12.8 ps (**miss**) | runs/txf_top_route_2.rst |
-| txf_top `signoff` (logic, layout, timing, lvs; drc apart) | SIGNOFF PASS | 11 pass; electrical, slack, lvs (3 shorts, 6 M2 shapes), ir (VSS 2.379% of 2.2%), routing (about 8,300 markers), drc fail (**miss**); the whole run in one go not made (**open**) | runs/txf_top_route_2.rst |
-| txf_top DRC, merged GDS | clean | markers in 11 judged rules on 141 of 704 windows, 17,769 of them V1.M2.EN.2 (**miss**) | runs/txf_top_route_2.rst |
-| txf_top four-state gate simulation, routed | no unknown control output | none for 2,000 cycles | `make xprop-top-gate` |
-| txf_top scan shift, routed | every chain | 17 of 17 chains, 3,349 shift cycles | `make scan-shift-top` |
-| cells, whole design | about 194,000 (estimate) | about 133,000 placed (8 x 12,940 routed + 29,147) | flow of both levels |
+| txf_top global route | no overflow, timing nearly met | 424 gcells after fifteen rounds; setup -526.4 ps at SS, hold -142.0 ps on its parasitics (**miss**) | runs/txf_top_route_3.rst |
+| horizontal tracks across the middle of the strip | fit | 61% of the free tracks (48% for east-west signals), from the global route | runs/txf_top_signoff_2.rst |
+| txf_top setup, routed and extracted | 0 ps | -440.2 ps at SS, 473 endpoints (**miss**) | runs/txf_top_signoff_2.rst |
+| txf_top hold | 0 ps | -113.7 ps at TT, -113.4 ps at FF (**miss**) | runs/txf_top_signoff_2.rst |
+| txf_top port skew | at most 50 ps | 74.8 ps at SS (**miss**) | runs/txf_top_signoff_2.rst |
+| txf_top slew and capacitance | within Liberty and SDC | 5,806 slews and 40 loads over at SS (**miss**) | runs/txf_top_signoff_2.rst |
+| txf_top IR drop | 2.2% (level's share) | VSS 1.915%, VDD 1.863% | runs/txf_top_signoff_2.rst |
+| txf_top DRC, merged GDS | clean in judged rules | clean | runs/txf_top_signoff_2.rst |
+| txf_top routing, LVS | clean | the detailed router's 6 violations, 2 of them shorts (**miss**) | runs/txf_top_signoff_2.rst |
+| txf_top flat timing, func | 0 ps | setup -751.4 ps at SS, hold -138.8 ps at FF; inside the partitions +46.6 / +12.8 ps (**miss**) | runs/txf_top_signoff_2.rst |
+| txf_top four-state gate simulation, routed | no unknown control output | none for 2,000 cycles | runs/txf_top_signoff_2.rst |
+| txf_top scan shift, routed | every chain | 17 of 17 chains, 3,349 shift cycles | runs/txf_top_signoff_2.rst |
+| cells, whole design | about 194,000 (estimate) | about 133,000 placed (8 x 12,941 routed + 29,168) | runs/txf_top_signoff_2.rst |
 | SRAMs | 48 | 48 (32 regfiles, 16 parameter macros) | |
 
 
@@ -63,39 +67,40 @@ Closed:
   194,000 cells; it was neither padded nor cut.
 - **RTL freeze at commit 0a18909.** The RTL files have not changed since. Later RTL changes need a reason
   from a report, a review or a failing test.
-- Testbench and the partition's own bench, coverage and mutants in CI; the scan shift simulation of every
-  chain and the four-state reset simulation pass at both levels, on the routed netlists (the top: 17
-  chains, 3,349 shift cycles, runs/txf_top_route_2.rst).
-- txf_sc: whole `signoff` run passes, 27 checks, in both modes at every corner (runs/txf_sc_signoff_5.rst).
-- txf_top flow to GDS in stages with a database each: clock tree, global route, detailed route, a
-  threshold ECO on the routed top's own extraction, final with the partitions' layouts merged
-  (`make top-final`). A probe through all of it, and through most of `signoff`, is recorded
-  (runs/txf_top_signoff_probe_1.rst).
+- Testbench and the partition's own bench, coverage and mutants in CI; gate simulation of both levels'
+  netlists from random starts; the scan shift simulation of every chain and the four-state reset
+  simulation at both levels, on the routed netlists.
+- txf_sc: whole `signoff` run passes, 27 checks, in both modes at every corner.
+- txf_top: flow to GDS in stages with a database each (`make top-final`), a whole `signoff` run in
+  both modes at every corner (runs/txf_top_signoff_1.rst, runs/txf_top_signoff_2.rst), with DRC of
+  the merged GDS, IR drop, gate simulation and 20 other checks passing.
+- `make signoff` runs the whole sign-off of both levels and the project's own scripts
+  (runs/txf_top_signoff_2.rst).
 
-Open (the first two are rows of `signoff/pending`; the top has no whole run yet, so its misses are listed here):
+Open (rows of `signoff/pending`):
 
 - Partition utilization 58.8% after routing against 53%; the outline is sized at 53% from the scan
   netlist and the clock tree and hold buffers add 4.4 points.
 - Partition insertion delay 286 ps mean against the specification's 200 ps, so the top's registers sit
   at about 800 ps against 600 ps in all.
-- txf_top timing. On global-route parasitics setup misses by 474 ps at SS and hold by 117 ps at FF
-  (runs/txf_top_route_2.rst). The placement estimate misses the band's long broadcast and crossbar
-  nets, whose buffers are too weak once routed, and both clock trees read 150 to 180 ps slower there.
-  Repair on global-route parasitics does not finish on this band (each repeater reruns the global
-  router over the whole grid), an incremental route of a repair on the routed top had not ended after
-  40 minutes, so the only repair after the tree is the threshold ECO, which took the probe from
-  -536 to -391 ps at SS and leaves hold. Synthesis merges the eight pin-stage registers into one;
-  keeping them apart made global placement diverge twice, so the merged register is placed at the
-  middle of its partitions instead.
-- txf_top routed (runs/txf_top_route_2.rst): the detailed route of twenty iterations leaves 6
-  violations, and sign-off's routing check finds about 8,300 markers, mostly corner spacing on M2 to M5
-  in the top rows of the north band, where the probe's route of 64 iterations had one. LVS finds three
-  shorts (VDD, VSS and g_sc[4]'s in_take pins, as in the probe, not located; two between nets that the
-  router left) and six M2 shapes missing from the GDS. IR on VSS is 2.379% against 2.2% at the clock
-  root in the middle channel. 5,399 slew and 41 capacitance misses. DRC finds markers in 11 judged rules
-  (17,769 V1 enclosures by M2 on 141 of 704 windows). The whole `signoff` run in one go has not been made. The top's views (LEF, Liberty at SS, TT and FF, one corner a session) and hand-off
-  folder were built from this database (`make top-handoff`) and have not been judged.
-- `make signoff` is written and has not been run end to end.
+- txf_top timing. Setup misses by 440 ps at SS on the broadcast nets from the merged pin-stage
+  registers to the partitions' configuration pins, and hold by 114 ps on the lane inputs into the
+  stations' registers. The long band nets route 1.4 to 2.1 times their half-perimeter in the
+  congested north band, which the placement estimate that repair works from does not see; more
+  repeaters before routing (a wire estimate of 1.5 times, or a slew margin of 50%) added 2,600 to
+  5,200 buffers and took the overflow from about 450 to 5,134 and 9,581 (runs/runs.csv, probes
+  txf_top_grt_7b and txf_top_grt_7d). Repair on global-route parasitics does not finish on this band, so
+  the only repair after the tree is the threshold ECO (-611.7 to -440.2 ps). The register tree's
+  west half is clocked about 60 ps after its east half once routed, which gives the port skew
+  (74.8 ps against 50 ps) and most hold misses.
+- txf_top electrical: 5,806 slews and 40 loads over the limits on the same nets, and 42 input ports
+  (APB and rst_core_n) without a buffer at the port.
+- txf_top routing and LVS: the detailed router stops after twenty iterations with six violations,
+  two of them shorts between signals on M7 over g_sc[4]'s north edge.
+- Flat timing: func setup -751.4 ps at SS into the partitions, hold -147.6 ps at SS.
+- The clean-checkout rebuild of every stage by `make signoff` in one run has not been made; the run
+  named above rebuilt only what had changed (the top's stages took 1 h 57 min in
+  runs/txf_top_route_3.rst, the partition's 13 min).
 - The late change (six marker words) as an ECO on the frozen partition has not been started.
 
 

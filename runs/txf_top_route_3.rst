@@ -57,3 +57,29 @@ Against route 2 (runs/txf_top_route_2.rst), extracted after the ECO: setup -639.
 SS, hold -172.9 -> -164.3 ps at SS and -162.7 -> -153.7 ps at FF, partition pins' spread 23.6 ->
 29.4 ps. The registers' late tail is as wide as before once extracted (+170.7 ps against
 +197.5 ps), so the root buffer did not remove the skew that routing adds to the register tree.
+
+Clock balance by threshold, tried and taken out
+-----------------------------------------------
+
+On the routed top's extraction the register tree's west half (clkbuf_1_0_0, sinks at a mean x of
+175 um) arrived at 1,233.9 ps and the east half (clkbuf_1_1_0, 462 um) at 1,122.4 ps at SS. An ECO
+step took the east half's clock buffers from LVT to RVT of the same layout, one level of its tree
+at a time (313 buffers in nine levels), until the halves were 4 ps apart, and the setup swaps then
+skipped clock nets and cells on paths within 30 ps of a hold miss (commit a7c94fa). The flow's own
+timing read hold -164.3 -> -120.7 ps at SS. Sign-off's slack and clocks checks on that top
+(``--only slack,clocks``, 8 min) read otherwise:
+
+=====================  ==========================  ==========================
+item                   route 3 (this record)       with the clock balance
+=====================  ==========================  ==========================
+port skew at SS        74.8 ps (fail)              pass
+hold, SS / TT / FF     -112.0 / -113.7 / -113.4    -120.7 / -118.0 / -114.8
+output hold at FF      pass                        -26.7 ps, 928 of 2,122
+setup at SS            -440.2 ps, 473 endpoints    -440.2 ps, 922 endpoints
+=====================  ==========================  ==========================
+
+Slowing the early half moved the registers' mean arrival, from which the port budgets count, 53
+ps later, so the partitions' symbol outputs, which the partition tree clocks, read early against
+it. The step was taken out again (commit cdb98ee); the final database rebuilt from it equals the
+one above. Speeding up the late half instead would keep the mean; the flow loads no SLVT timing
+views, so that was not tried.

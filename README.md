@@ -91,8 +91,10 @@ Open (rows of `signoff/pending`):
   5,200 buffers and took the overflow from about 450 to 5,134 and 9,581 (runs/runs.csv, probes
   txf_top_grt_7b and txf_top_grt_7d). Repair on global-route parasitics does not finish on this band, so
   the only repair after the tree is the threshold ECO (-611.7 to -440.2 ps). The register tree's
-  west half is clocked about 60 ps after its east half once routed, which gives the port skew
-  (74.8 ps against 50 ps) and most hold misses.
+  west half is clocked about 110 ps after its east half once routed, which gives the port skew
+  (74.8 ps against 50 ps) and most hold misses. Slowing the east half's clock buffers to RVT passed
+  the port skew but moved the registers' mean arrival 53 ps later, so that the partitions' symbol
+  outputs failed hold; that step was taken out (runs/txf_top_route_3.rst).
 - txf_top electrical: 5,806 slews and 40 loads over the limits on the same nets, and 42 input ports
   (APB and rst_core_n) without a buffer at the port.
 - txf_top routing and LVS: the detailed router stops after twenty iterations with six violations,

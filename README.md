@@ -77,7 +77,7 @@ Closed:
 - `make signoff` runs the whole sign-off of both levels and the project's own scripts
   (runs/txf_top_signoff_2.rst).
 
-Open (rows of `signoff/pending`):
+Open (the first six are rows of `signoff/pending`):
 
 - Partition utilization 58.8% after routing against 53%; the outline is sized at 53% from the scan
   netlist and the clock tree and hold buffers add 4.4 points.
@@ -99,7 +99,10 @@ Open (rows of `signoff/pending`):
   (APB and rst_core_n) without a buffer at the port.
 - txf_top routing and LVS: the detailed router stops after twenty iterations with six violations,
   two of them shorts between signals on M7 over g_sc[4]'s north edge.
-- Flat timing: func setup -751.4 ps at SS into the partitions, hold -147.6 ps at SS.
+- Flat timing: func setup -751.4 ps at SS into the partitions, hold -147.6 ps at SS. It gives WNS and
+  TNS per mode and corner and WNS into, out of and inside each partition, but no TNS per partition.
+- Three mutants survive at the top (a datapath clock gate's test enable, two conditions of the
+  parameter set) and have no better test yet.
 - The clean-checkout rebuild of every stage by `make signoff` in one run has not been made; the run
   named above rebuilt only what had changed (the top's stages took 1 h 57 min in
   runs/txf_top_route_3.rst, the partition's 13 min).

@@ -77,6 +77,20 @@ Flat timing, func, setup at SS and hold at FF by partition (ps)::
    g_sc[6]          -705.9       243.0      43.4        9.0
    g_sc[7]          -741.4       217.2      53.5        0.1
 
+TNS by partition, the same mode and corners, from ``make flat-timing`` run again on the same
+databases once the script also summed the negative slack at each partition's endpoints and at the
+endpoints reached through its outputs (ps; the WNS and TNS of every session were unchanged)::
+
+   partition      setup, inside   setup, out   hold, inside   hold, out
+   g_sc[0]             -10680.2          0.0            0.0     -2417.3
+   g_sc[1]              -9940.8          0.0            0.0     -2299.3
+   g_sc[2]              -5873.2          0.0            0.0     -1928.4
+   g_sc[3]               -321.1          0.0            0.0     -1807.8
+   g_sc[4]                -51.5          0.0            0.0         0.0
+   g_sc[5]              -5269.2          0.0            0.0        -0.4
+   g_sc[6]             -14070.5          0.0            0.0         0.0
+   g_sc[7]             -15718.5          0.0            0.0         0.0
+
 Across the middle of the strip (``make top-route-report`` on route 3's global route): 1,299 nets,
 1,025 of them east-west signals, use 61% of the free horizontal tracks (48% for the east-west
 signals alone).

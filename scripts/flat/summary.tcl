@@ -14,6 +14,9 @@ proc figures {file} {
       partition {
         dict set table partition [lindex $fields 1] [lindex $fields 2] [lrange $fields 3 end]
       }
+      partition_tns {
+        dict set table partition_tns [lindex $fields 1] [lindex $fields 2] [lrange $fields 3 end]
+      }
       ports {
         dict set table ports [lindex $fields 1] [lrange $fields 2 end]
       }
@@ -110,6 +113,15 @@ set setup_change [expr {round(([tcl::mathfunc::min {*}[lsearch -all -inline -not
 set hold_change [expr {round(([tcl::mathfunc::min {*}[lsearch -all -inline -not $inside_hold none]] - $alone(hold_slack_ns) * 1000) * 10) / 10.0}]
 lappend lines [format "Inside the partitions, flat timing reads setup %+.1f ps and hold %+.1f ps against the partition's own sign-off." \
   $setup_change $hold_change]
+
+# each partition's TNS
+lappend lines "" "TNS in $mode, setup at SS and hold at FF, at the endpoints inside each partition and through its outputs:"
+lappend lines [format "%-14s %10s %10s   %10s %10s" partition "setup in" "out" "hold in" "out"]
+foreach partition $partitions {
+  lassign [dict get $setup partition_tns $partition setup] s_in s_out
+  lassign [dict get $hold partition_tns $partition hold] h_in h_out
+  lappend lines [format "%-14s %10s %10s   %10s %10s" $partition $s_in $s_out $h_in $h_out]
+}
 
 # paths between the top's ports and the partitions
 lappend lines "" "Top ports to partition pins and partition pins to top ports, worst slack:"

@@ -206,6 +206,15 @@ proc worst {args} {
   }
 }
 
+# total negative slack over the endpoints of a group, each at its worst path
+proc negative_total {side args} {
+  set total 0.0
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 {*}$args] {
+    set total [expr {$total + [get_property $end slack]}]
+  }
+  format %.1f $total
+}
+
 proc escaped {name} {
   string map {[ \\[ ] \\]} $name
 }
@@ -229,6 +238,19 @@ foreach partition $partitions {
     set row [list $slack [lindex [dict get $inbound $side] 0] [lindex [dict get $outbound $side] 0]]
     puts $report [format "%-14s %-6s %9s %9s %9s   %s -> %s" $partition $check {*}$row $start $end]
     puts $figures [join [list partition $partition $check {*}$row] ,]
+  }
+}
+
+# each partition's TNS: endpoints inside it, and endpoints reached through its outputs
+puts $report ""
+puts $report [format "%-14s %-6s %12s %12s" partition check "TNS inside" "TNS out"]
+foreach partition $partitions {
+  set cells [get_cells "[escaped $partition]/*"]
+  set outputs [get_pins -filter "direction == output" "[escaped $partition]/*"]
+  foreach {check side} {setup max hold min} {
+    set row [list [negative_total $side -to $cells] [negative_total $side -through $outputs]]
+    puts $report [format "%-14s %-6s %12s %12s" $partition $check {*}$row]
+    puts $figures [join [list partition_tns $partition $check {*}$row] ,]
   }
 }
 

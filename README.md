@@ -99,8 +99,7 @@ Open (the first six are rows of `signoff/pending`):
   (APB and rst_core_n) without a buffer at the port.
 - txf_top routing and LVS: the detailed router stops after twenty iterations with six violations,
   two of them shorts between signals on M7 over g_sc[4]'s north edge.
-- Flat timing: func setup -751.4 ps at SS into the partitions, hold -147.6 ps at SS. It gives WNS and
-  TNS per mode and corner and WNS into, out of and inside each partition, but no TNS per partition.
+- Flat timing: func setup -751.4 ps at SS into the partitions, hold -147.6 ps at SS.
 - Three mutants survive at the top (a datapath clock gate's test enable, two conditions of the
   parameter set) and have no better test yet.
 - The clean-checkout rebuild of every stage by `make signoff` in one run has not been made; the run

@@ -65,12 +65,30 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # synthesis already buffers an output port that an internal net also drives, and that buffer
+  # joins the port's own
+  set buffers [list $buffer]
+  set input_net [[$buffer findITerm A] getNet]
+  foreach iterm [$input_net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]] && [llength [$input_net getITerms]] == 2} {
+      lappend buffers $driver
+      dict set port_buffer_set $driver 1
+    }
+  }
   if {$y >= [$core yMax]} {
-    dict set anchored $buffer [list [list $x] [$core yMax] -1]
+    foreach cell $buffers {
+      dict set anchored $cell [list [list $x] [$core yMax] -1]
+    }
   } elseif {$y <= [$core yMin]} {
-    dict set anchored $buffer [list [list $x] [$core yMin] 1]
+    foreach cell $buffers {
+      dict set anchored $cell [list [list $x] [$core yMin] 1]
+    }
   } else {
     set row [expr {max(0, min(($y - [$core yMin]) / $row_height, ([$core dy] / $row_height) - 1))}]
+    if {[dict exists $anchored $buffer]} {
+      continue
+    }
     $buffer setLocation [$core xMin] [expr {[$core yMin] + $row * $row_height}]
     $buffer setPlacementStatus FIRM
   }
@@ -209,6 +227,7 @@ dict for {key members} $edges {
     } else {
       set y [expr {$edge - ($row + 1) * $row_height}]
     }
+    $inst setPlacementStatus PLACED
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
   }

@@ -16,11 +16,13 @@ source flow/txf_top/partitions.tcl
 obstruct_partition_m5
 
 # The global router starts its rounds again each time it drops the double-spacing rule of a
-# congested clock net, so the tree's rules go first. Fifteen rounds left 340 of overflow in
-# gcells of the band, which the detailed router clears; fifty took over an hour.
+# congested clock net, so the tree builder's rules go first. Fifteen rounds left 340 of overflow
+# in gcells of the band, which the detailed router clears; fifty took over an hour. The trunk and
+# the tree to the taps, 32 nets, keep their double width and spacing.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
     $net setNonDefaultRule NULL
   }
 }

@@ -167,6 +167,89 @@ detailed_placement
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+
+# port registers
+# The top clocks its own port registers to the mean of these, so they are held within 10 ps of
+# each other at SS. The latest one sets the window. The early ones on a leaf net get a buffer of
+# their own, whose size and threshold are then chosen for the smallest error against the window's
+# middle, because the smallest buffer already adds more than a few picoseconds.
+proc clock_arrivals {names} {
+  lmap name $names {get_property [get_pins $name/CLK] arrival_max_rise}
+}
+
+set trims {}
+foreach threshold $::env(VT) {
+  foreach size {2 3 4 5 6f 8 10 12} {
+    lappend trims [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$threshold]
+  }
+}
+set port_names [port_registers]
+estimate_parasitics -placement
+set arrivals [clock_arrivals $port_names]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set target [expr {$latest - 4}]
+
+for {set round 0} {$round < 3} {incr round} {
+  if {$round > 0} {
+    estimate_parasitics -placement
+    set arrivals [clock_arrivals $port_names]
+  }
+  set early [dict create]
+  foreach name $port_names arrival $arrivals {
+    if {$arrival < $latest - 9} {
+      dict lappend early [[[$block findInst $name] findITerm CLK] getNet] $name
+    }
+  }
+  puts [format "port round %d: from %.1f to %.1f ps, %d leaf nets with early port registers" $round \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [dict size $early]]
+  if {![dict size $early]} {
+    break
+  }
+
+  set groups {}
+  dict for {net names} $early {
+    set x 0
+    set y 0
+    foreach name $names {
+      lassign [[$block findInst $name] getLocation] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set count [llength $names]
+    set buffer_name port_clock_${round}_[llength $groups]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt -net [get_nets [$net getName]] \
+      -load_pins [lmap name $names {get_pins $name/CLK}] \
+      -location [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]] \
+      -buffer_name $buffer_name -net_name $buffer_name
+    lappend groups [list [[[$block findInst [lindex $names 0]] findITerm CLK] getNet] $names]
+  }
+
+  set best [dict create]
+  foreach master $trims {
+    foreach group $groups {
+      [[[lindex $group 0] getFirstOutput] getInst] swapMaster $master
+    }
+    estimate_parasitics -placement
+    foreach group $groups {
+      set worst 0
+      foreach arrival [clock_arrivals [lindex $group 1]] {
+        set error [expr {$arrival - $target}]
+        set worst [expr {abs($error) > abs($worst) ? $error : $worst}]
+      }
+      set key [[lindex $group 0] getName]
+      if {![dict exists $best $key] || abs($worst) < abs([lindex [dict get $best $key] 1])} {
+        dict set best $key [list $master $worst]
+      }
+    }
+  }
+  foreach group $groups {
+    [[[lindex $group 0] getFirstOutput] getInst] swapMaster [lindex [dict get $best [[lindex $group 0] getName]] 0]
+  }
+  join_fences $known
+  evict_from_fences
+  detailed_placement
+}
+
 estimate_parasitics -placement
 report_clock_latency -scenes ss > $out/reports/7_cts_latency_before_repair.rpt
 

@@ -1,16 +1,6 @@
-# slack at both corners, clock arrival at the registers, area and fences of a stage after the tree
-proc stage_report {stage} {
+# registers behind the signal ports, through buffers and inverters
+proc port_registers {} {
   set block [ord::get_db_block]
-  set report [open $::out/reports/$stage.rpt w]
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    puts $report [format "%s  setup WNS %7.1f ps  TNS %9.1f ps   hold WNS %7.1f ps  TNS %9.1f ps" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $corner max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $corner min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-
-  # the port registers are found through buffers and inverters; late arrival is the slow corner's,
-  # early the fast one's
   set port_registers {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core scan_en test_mode} || [$bterm getNet] eq "NULL"} {
@@ -37,7 +27,22 @@ proc stage_report {stage} {
       }
     }
   }
-  set port_registers [lsort -unique $port_registers]
+  return [lsort -unique $port_registers]
+}
+
+# slack at both corners, clock arrival at the registers, area and fences of a stage after the tree
+proc stage_report {stage} {
+  set block [ord::get_db_block]
+  set report [open $::out/reports/$stage.rpt w]
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    puts $report [format "%s  setup WNS %7.1f ps  TNS %9.1f ps   hold WNS %7.1f ps  TNS %9.1f ps" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+
+  # late arrival is the slow corner's, early the fast one's
+  set port_registers [port_registers]
   foreach {label pins} [list registers [sta::all_registers -clock_pins] "port registers" \
       [lmap name $port_registers {sta::find_pin $name/CLK}]] {
     foreach side {max min} {

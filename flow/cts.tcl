@@ -220,7 +220,7 @@ for {set round 0} {$round < 3} {incr round} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt -net [get_nets [$net getName]] \
       -load_pins [lmap name $names {get_pins $name/CLK}] \
       -location [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]] \
-      -buffer_name $buffer_name -net_name $buffer_name
+      -buffer_name $buffer_name -net_name ${buffer_name}_clock
     lappend groups [list [[[$block findInst [lindex $names 0]] findITerm CLK] getNet] $names]
   }
 

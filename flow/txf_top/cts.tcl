@@ -378,7 +378,7 @@ for {set round 0} {$round < 2} {incr round} {
     set location [list [expr {$x / [llength $pins] / double($dbu)}] [expr {$y / [llength $pins] / double($dbu)}]]
     set name port_clock_delay_${round}_[incr serial]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt -net $net -load_pins $pins -location $location \
-      -buffer_name $name -net_name $name
+      -buffer_name $name -net_name ${name}_clock
     lappend inserted $pins
   }
   set best [dict create]

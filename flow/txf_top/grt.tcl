@@ -16,13 +16,14 @@ source flow/txf_top/partitions.tcl
 obstruct_partition_m5
 
 # The global router starts its rounds again each time it drops the double-spacing rule of a
-# congested clock net, so the tree builder's rules go first. Fifteen rounds left 340 of overflow
-# in gcells of the band, which the detailed router clears; fifty took over an hour. The trunk and
-# the tree to the taps, 32 nets, keep their double width and spacing.
+# congested clock net, so every rule is taken off here. Fifteen rounds left 340 of overflow in
+# gcells of the band, which the detailed router clears; fifty took over an hour. With the trunk's
+# 32 nets kept at double width and spacing, it dropped the rule of one net every 15 rounds (about
+# 9 minutes each) and had not finished after 40 minutes. The detailed-routing stage puts the
+# trunk's rule back.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+  if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }

@@ -132,9 +132,8 @@ proc repeat_at {net channel loads} {
   set box [$west getBBox]
   set slot [expr {[dict exists $::column_slots $channel] ? [dict get $::column_slots $channel] : 0}]
   dict set ::column_slots $channel [expr {$slot + 1}]
-  set per_row [expr {max(1, int(2 * $::channel_half * 0.8 / $::repeater_width))}]
-  set x [expr {[$box xMax] + int(2 * $::channel_half * 0.1) + ($slot % $per_row) * $::repeater_width}]
-  set y [expr {[$box yMax] - (1 + $slot / $per_row) * $::row_height}]
+  set x [expr {[$box xMax] + int(2 * $::channel_half * 0.1) + ($slot % $::per_row) * $::repeater_width}]
+  set y [expr {[$box yMax] - (1 + ($slot / $::per_row) * $::row_stride) * $::row_height}]
   set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
   set name lane_repeater_[incr ::repeater_count]
   insert_buffer -buffer_cell $::repeater -net [get_nets [$net getName]] -load_pins $pins \
@@ -163,15 +162,43 @@ proc loads_beyond {net channel direction} {
   return $loads
 }
 
-foreach net $broadcast_nets {
+proc net_span {net} {
   set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
   set home [column_of [expr {([[$driver getBBox] xMin] + [[$driver getBBox] xMax]) / 2}]]
   set columns [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [column_of [[$iterm getBBox] xCenter]] : [continue]}}]
   if {[llength $columns] == 0} {
+    return {}
+  }
+  list $home [tcl::mathfunc::min {*}$columns] [tcl::mathfunc::max {*}$columns]
+}
+
+# The repeaters of a channel are spread over its upper 48 um with one row stride for every
+# channel, so that a word keeps about the same height on M6 from channel to channel. Stacked
+# from the partitions' north edge down, the middle channel's repeaters took 10 um, and the
+# M2 to M6 tracks over the partitions' north edge overflowed by 6,876 in the global route.
+set per_row [expr {max(1, int(2 * $channel_half * 0.8 / $repeater_width))}]
+set channel_counts [dict create]
+foreach net $broadcast_nets {
+  lassign [net_span $net] home west east
+  if {$home eq ""} {
     continue
   }
-  set east [tcl::mathfunc::max {*}$columns]
-  set west [tcl::mathfunc::min {*}$columns]
+  for {set channel [expr {max($home, 0)}]} {$channel < $east} {incr channel} {
+    dict incr channel_counts $channel
+  }
+  for {set channel [expr {max($west, 0)}]} {$channel < $home} {incr channel} {
+    dict incr channel_counts $channel
+  }
+}
+set most [tcl::mathfunc::max 1 {*}[dict values $channel_counts]]
+set row_stride [expr {max(1, int(48.0 * $dbu / $row_height / ceil($most / double($per_row))))}]
+puts "lane repeaters per channel: $channel_counts, $per_row a row, every $row_stride rows"
+
+foreach net $broadcast_nets {
+  lassign [net_span $net] home west east
+  if {$home eq ""} {
+    continue
+  }
   for {set channel [expr {$east - 1}]} {$channel >= max($home, 0)} {incr channel -1} {
     repeat_at $net $channel [loads_beyond $net $channel 1]
   }

@@ -43,8 +43,11 @@ proc net_source {net} {
         set driver $iterm
       }
     }
-    if {$driver eq ""} {
+    if {$driver eq "" && [llength [$net getBTerms]]} {
       return [list $net [[lindex [$net getBTerms] 0] getName]]
+    }
+    if {$driver eq ""} {
+      return [list $net [$net getName]]
     }
     set inst [$driver getInst]
     set input [$inst findITerm A]

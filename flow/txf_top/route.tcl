@@ -6,6 +6,14 @@ load_stage 8_grt.odb
 source flow/txf_top/partitions.tcl
 obstruct_partition_m5
 
+# the trunk and the tree to the taps at double width and spacing, as the clock-tree stage made them
+set block [ord::get_db_block]
+set trunk_list [open $out/reports/7_cts_trunk_nets.rpt]
+foreach name [split [string trim [read $trunk_list]] \n] {
+  [$block findNet $name] setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+}
+close $trunk_list
+
 # the kit's technology LEF has no antenna rules, so this finds nothing and no diode is placed
 check_antennas -report_file $out/reports/8_antenna.rpt
 

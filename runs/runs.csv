@@ -45,3 +45,7 @@ txf_top_mutants_1,both,function checks (lock design bench coverage mutants),,,,,
 txf_sc_signoff_6,txf_sc,whole signoff run (74 um outline),0.0395,0.0,0.0032,0,0,1886.8,a6191a0,27 pass; ir fails 1.25% VSS at the parameter macros (8 via-stack rows 10.3 um apart); record compares the earlier outline; die 6206 um2 in its goal
 txf_top_place_3,txf_top,placement,,,,,,,,revised floorplan: copies kept; port buffers; middle stage at the middle; 3250 lane repeaters in the channels; decap tiles during gpl after three divergences (GPL-0305); floorplan check passes
 txf_sc_port_clock_1,txf_sc,routed,0.0336,0.0,0.0099,0,0,1880.1,0820b52,port registers within 21.7 ps at SS (was 42.1) by trimmed leaf buffers; R14's 10 ps not reached
+txf_top_grt_8a,txf_top,global route (probe),,,,,,,0820b52,trunk NDR kept in global route: one rule dropped every 15 rounds (9 min each); stopped after 40 min
+txf_top_grt_8b,txf_top,global route,-0.4514,-74.324,-0.0775,6876,,4745.7,0820b52,every NDR off in global route; lane repeaters stacked from the partitions' north edge; partition pins 584 ps at SS
+txf_top_grt_8c,txf_top,global route (probe),-0.5655,-92.137,-0.0903,6836,,4696.8,0820b52,trunk and tree repeaters 100 um apart: partition pins 795 ps; rejected
+txf_top_grt_8d,txf_top,global route,-0.9139,-42.311,-0.1200,1958,,4772.6,dc131fe,lane repeaters spread over the upper 48 um of each channel; station registers drive the channel wires (560 ps slew); partition pins 632 ps

@@ -49,3 +49,5 @@ txf_top_grt_8a,txf_top,global route (probe),,,,,,,0820b52,trunk NDR kept in glob
 txf_top_grt_8b,txf_top,global route,-0.4514,-74.324,-0.0775,6876,,4745.7,0820b52,every NDR off in global route; lane repeaters stacked from the partitions' north edge; partition pins 584 ps at SS
 txf_top_grt_8c,txf_top,global route (probe),-0.5655,-92.137,-0.0903,6836,,4696.8,0820b52,trunk and tree repeaters 100 um apart: partition pins 795 ps; rejected
 txf_top_grt_8d,txf_top,global route,-0.9139,-42.311,-0.1200,1958,,4772.6,dc131fe,lane repeaters spread over the upper 48 um of each channel; station registers drive the channel wires (560 ps slew); partition pins 632 ps
+txf_top_grt_8e,txf_top,global route (probe),-0.5794,-60.514,-0.0744,2041,,,dc131fe,as 8d with the trunk and tree 16 rows above the partitions: partition pins 626 ps spread 24 ps
+txf_top_grt_8f,txf_top,global route (probe),-0.2824,-28.118,-0.0789,1412,,,dc131fe,as 8e with a BUFx12f driver at every lane and station register and BUFx8 lane repeaters; taken into the flow

@@ -65,12 +65,38 @@ every column's port registers lay within 10 ps of the port target at SS and FF, 
 -26.9 ps. Global routing takes the clock and the lane words through the congested middle of the
 band, so the tree, balanced on the estimate, spreads by 44 to 68 ps at the pins once routed.
 
+Station drivers and the trunk's height
+--------------------------------------
+
+Two more global routes were made from the spread placement. In the first the trunk and tree were
+built 16 rows above the partitions' north edge instead of 2, out of the band's most congested rows.
+In the second every lane and station register also got a BUFx12f beside it to drive its word, and
+the lane repeaters became BUFx8. The placement stage now also lifts the few logic cells that
+legalization pushed into a channel back into the band, because the floorplan check failed on two
+or three of them in every placement of this floorplan.
+
+=====================================  ===============  ===============  ===============
+Figure                                 spread           trunk raised     drivers, BUFx8
+=====================================  ===============  ===============  ===============
+overflow (gcells)                      1,958            2,041            1,412
+setup WNS at SS                        -913.9 ps        -579.4 ps        -282.4 ps
+setup TNS at SS                        -42.3 ns         -60.5 ns         -28.1 ns
+hold WNS at FF                         -120.0 ps        -74.4 ps         -78.9 ps
+partition pins at SS, mean             631.9 ps         625.9 ps         603.8 ps
+partition pins at SS, spread           68.2 ps          24.0 ps          37.1 ps
+=====================================  ===============  ===============  ===============
+
+The worst path now runs from a station of lane 2 to the slice of partition 4. The word takes
+377.7 ps and 206.4 ps through two repeaters and 352.9 ps on the wire from the last one up to the
+slice, and the launch and capture clocks, 160 ps apart, leave 94 ps to OCV after the common path's
+credit. Hold misses by up to 78.9 ps at FF on the ``lane_valid`` inputs into the stations.
+
 What was not done
 -----------------
 
 No global route here meets the rule for starting detailed routing (no overflow, timing nearly
-met). The spread variant was taken into the clean-checkout run of ``make signoff`` because its
-overflow is the lowest, so that detailed routing has the fewest conflicts to clear. The next steps
-that these figures point to are a strong buffer at every station and lane register output, larger
-repeaters, a shorter vertical spread, and the trunk above the congested rows of the band; none of
-them has been run yet.
+met). The clean-checkout run of ``make signoff`` was started at commit dc131fe, from the spread
+variant, before the last two routes were made, so its routed figures are those of the spread
+variant. The last variant is the flow's from commit 0b0e1a1 on and has not been routed in detail.
+The remaining misses point at the vertical runs in the channels, which land on M2 to M5 and take
+detours in the congested band, and at the clock's length, which gives 94 ps of OCV on a hop.

@@ -63,7 +63,9 @@ proc tree_buffer {name x y input {master ""}} {
 set inverter [[ord::get_db] findMaster INVx11_ASAP7_75t_$vt]
 set core [$block getCoreArea]
 set pin_x [lmap inst $partitions {[[$inst findITerm clk_core] getBBox] xCenter}]
-set band_y [expr {[[[[lindex $partitions 0] findITerm clk_core] getBBox] yMax] + 2 * $row}]
+# The trunk and tree run 16 rows above the partitions' north edge. Two rows above it, they crossed
+# the band's most congested rows, and the partition pins spread by 68 ps once routed against 24.
+set band_y [expr {[[[[lindex $partitions 0] findITerm clk_core] getBBox] yMax] + 16 * $row}]
 set tree_step [expr {50 * $dbu}]
 set middle [expr {([lindex $pin_x 0] + [lindex $pin_x end]) / 2.0}]
 set trunk_x [expr {[$core xMin] + [$inverter getWidth]}]

@@ -106,6 +106,27 @@ foreach register $sources {
 }
 set sources [lsort -unique [concat $sources $stations]]
 
+# a strong driver beside every lane and station register: the scan flop's own output drove the
+# wire down the channel to its first repeater with a 560 ps slew (runs/txf_top_grt_8.rst)
+set driver_count 0
+foreach register $sources {
+  set net [output_net $register]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  lassign [$register getLocation] x y
+  set name lane_driver_[incr driver_count]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_[lindex $::env(VT) 0] -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
+}
+puts "lane drivers: $driver_count"
+
 # the nets of each source, through the inverters and buffers that synthesis put after it
 set broadcast_nets {}
 foreach register $sources {
@@ -122,7 +143,7 @@ foreach register $sources {
   }
 }
 
-set repeater BUFx4_ASAP7_75t_[lindex $::env(VT) 0]
+set repeater BUFx8_ASAP7_75t_[lindex $::env(VT) 0]
 set repeater_width [[[ord::get_db] findMaster $repeater] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set repeater_count 0
@@ -218,7 +239,37 @@ repair_timing -setup -repair_tns 100
 repair_design
 
 # legalize
+# Legalization can push a few logic cells of the band's lowest rows into a channel, which holds
+# only repeaters and clock buffers. Those go up into the band and are legalized again, each round
+# four rows higher, until none is left.
 detailed_placement
+set west_edge [[[lindex $partitions 0] getBBox] xMax]
+set north_edge [[[lindex $partitions 0] getBBox] yMax]
+set band_rows [lsort -integer -unique [lmap row [$block getRows] {
+  expr {[lindex [$row getOrigin] 1] >= $north_edge ? [lindex [$row getOrigin] 1] : [continue]}
+}]]
+set lifted {}
+for {set round 0} {$round < 5} {incr round} {
+  set band_row [lindex $band_rows [expr {2 + 4 * $round}]]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP|BUF|INV|HB)} $master]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] < $north_edge && [$box xMin] >= $west_edge} {
+      $inst setLocation [$box xMin] $band_row
+      lappend lifted $inst
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
+  detailed_placement
+}
+puts "logic cells lifted out of the channels: [llength $lifted]"
 optimize_mirroring
 check_placement -verbose
 

@@ -97,6 +97,6 @@ What was not done
 No global route here meets the rule for starting detailed routing (no overflow, timing nearly
 met). The clean-checkout run of ``make signoff`` was started at commit dc131fe, from the spread
 variant, before the last two routes were made, so its routed figures are those of the spread
-variant. The last variant is the flow's from commit 0b0e1a1 on and has not been routed in detail.
+variant. The last variant is the flow's from commit 43792ab on and has not been routed in detail.
 The remaining misses point at the vertical runs in the channels, which land on M2 to M5 and take
 detours in the congested band, and at the clock's length, which gives 94 ps of OCV on a hop.

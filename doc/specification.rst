@@ -399,54 +399,54 @@ The rule that opens the gate is given in Interface, Enable and clock gating.
 Clock tree
 ~~~~~~~~~~
 
-``clk_core`` enters at the west end and runs along the north band to the middle
-of the strip. From there two trees leave it. The partition clock pins, at the
-middle of each partition's north edge, hang on a balanced one-dimensional tree
-of 2, 4 and 8 taps in the north band; the partitions stand at equal pitch, so
-the wires of each level are equal and the eight pins arrive within 1 ps. The
-registers of the top get a tree of their own from the tree builder. Each branch
-of the partition pins' tree has repeaters at most 50 um apart: unbuffered, its
-branches of 160 and 80 um took detours in the congested band and read 150 to
-230 ps a stage on global-route parasitics (runs/txf_top_grt_6.rst). The top is
-balanced at the registers, not at the partition pins: delay buffers at the head
-of the register tree make it trail the partition pins by the partition's own
-insertion delay at SS, which the partition's timing view gives as
-``max_clock_tree_path``. The register tree's two first branches hang on a BUFx12
-root of their own, and the delay buffers stand in front of it, each one row above
-the last. When the last BUFx4 of the chain drove both branches, the west half of
-the strip was clocked 85 ps after the east half once routed
-(runs/txf_top_signoff_1.rst). What remains between the levels is carried in the
-partition port budgets and checked by flat timing. The partition pins are kept
-off the tree builder because it gave them a one-level tree of its own, whose
-leaf nets reached four pins each (runs/txf_top_cts_1.rst).
+``clk_core`` enters at the west end of the die. A trunk of INVx11 repeaters at
+most 50 um apart runs in the north band to the middle of the strip, 16 rows
+above the partitions' north edge. From the middle a one-dimensional tree of 2,
+4 and 8 taps, built the same way, reaches a tap above each partition. The
+partitions stand at equal pitch, so each level's wires are equal and the taps
+arrive together on the placement estimate. The trunk and tree, 32 nets, are
+routed on M4 to M7 at double width and spacing in detailed routing.
 
-The insertion budget at SS is 400 ps from the ``clk_core`` port to the
-partition clock pins and the band registers, and 200 ps from a partition's
-clock pin to its registers and macro clock pins, 600 ps in all. The path at the
-top is about 420 um from the west end to the middle and 370 um from the middle
-to the farthest partition tap. With LVT clock buffers at intervals of about 100
-um, each segment takes about 45 ps at SS, about 360 ps in all. The tree in a
-partition has its clock gate and three or four buffer levels over at most 131
-um. The budget is bounded by on-chip variation. A path whose launch and capture
-clocks part at the root loses 5% of the unshared insertion on each side, 60 ps
-at 600 ps. The worst such path is the 400 um hop from the west block to the
-middle of the strip, which needs about 400 ps with the derate included. The
-chip balances its tree to the block's registers and supplies the insertion
-delay ahead of the block. The insertion delay therefore does not consume the
-port budgets.
+Each tap drives its partition's clock pin and the local tree of its column of
+the band. The local tree is built by the tree builder below a head buffer,
+behind a chain of delay buffers that brings the column's port registers to the
+common port arrival: the mean over the taps of the partition pin's arrival
+plus the partition's port-register insertion, which the partition's timing
+view at SS gives. The column's other registers then lie a few picoseconds from
+their partition's registers. The west block's registers hang on the first tap
+with a chain of their own. The chains are set at SS and checked at FF.
 
-The balance is made on the placement estimate in the clock-tree stage. On
-global-route parasitics both trees read slower, by about 150 ps at the partition
-pins and 180 ps at the registers, and the partition pins spread over about 40 ps
-(runs/txf_top_route_2.rst).
+=========================================  ==========  ===============
+budget at SS                               limit       measured
+=========================================  ==========  ===============
+``clk_core`` port to partition pins        400 ps      472 ps, 604 ps
+partition pin to its registers             200 ps      300 ps mean
+top registers to their partition's mean    20 ps       within 9 ps
+top port registers to the port target      10 ps       within 8 ps
+partition port registers to each other     10 ps       21.7 ps
+=========================================  ==========  ===============
 
-The measured tree exceeds the budget. The partition's own insertion is 286 ps
-on average at SS (329 ps at the latest macro clock pin) against 200 ps, and
-the top's pin tree reaches the partition pins at 518 ps, so the top's
-registers sit at about 790 ps (txf_top_cts_3, placement parasitics). The miss
-is listed in signoff/pending under ``clock_insertion``. Its cost is the
-derate on the unshared part of the interface paths, about 55 ps on a path
-between a band register and its partition.
+The first figure of the top's rows is read on the placement estimate after
+the tree, the second on global-route parasitics (runs/txf_top_grt_8.rst, last
+variant). The partition's figures come from its routed database
+(runs/txf_sc_port_clock_1.rst). The partition pins miss their budget because
+the wire from the west end to the farthest tap is about 720 um, and on M4 to
+M7 at default width a repeater stage of 50 um takes 28 to 35 ps at SS.
+Longer stages read slower on global-route parasitics (795 ps for 100 um
+stages). On global-route parasitics the taps also spread by 24 to 68 ps, as
+the trunk and the lane words share the band's congested middle.
+
+The budget is bounded by on-chip variation. A path whose launch and capture
+clocks part at the root loses 5% of the unshared insertion on each side. A
+lane hop between two columns parts at the tree's first branch and carries
+about 94 ps of derate after the common path's credit at the measured
+insertion. The chip balances its tree to the block's registers and supplies
+the insertion delay ahead of the block, so the insertion delay does not
+consume the port budgets.
+
+The partition's own insertion is 300 ps on average at SS (320 ps at the
+latest macro clock pin) against 200 ps (``make target-insertion``). The miss
+is listed in signoff/pending under ``clock_insertion``.
 
 Cells and area
 --------------

@@ -16,14 +16,16 @@ Constants
 name                  value   meaning
 ====================  ======  ==============================================
 ``NUM_SC``            8       subcarrier partitions (top parameter)
-``AM_LEN``            4       alignment-marker cycles per superframe
+``AM_LEN``            4       alignment-marker cycles per superframe, 6
+                              after the late change
 ``BLOCK_WORDS``       128     words of 128 bits in one interleaver block
 ``RT_RESET``          6       reset value of ``ROUND_TRIP``
 ``SF_LEAD``           164     cycles from ``sf_start`` at the partition pin
                               to ``sym_sf_start`` at the partition pin
 ``TAKE_LEAD``         135     see the take contract below
 ``LATENCY``           138     lane accept to first symbol, every format
-``SF_LEN_MIN``        516     shortest superframe that an arm accepts
+``SF_LEN_MIN``        516     shortest superframe that the top's own check
+                              accepts
 ====================  ======  ==============================================
 
 Top level ``txf_top``
@@ -106,7 +108,8 @@ pilot, in runs. A data cycle carries 64, 96 or 128 payload bits (DP-QPSK,
 DP-8QAM, DP-16QAM: 4, 6 or 8 bits per symbol). The number of data cycles of a
 superframe must be a nonzero multiple of 512, so that every format holds a
 whole number of interleaver blocks of 16,384 bits. The default programme is
-``SF_LEN`` = 4,228, with 4 marker, 128 pilot and 4,096 data cycles.
+``SF_LEN`` = 4,228, with 4 marker, 128 pilot and 4,096 data cycles, and with 6
+marker, 126 pilot and 4,096 data cycles after the late change.
 
 If a calendar ends before the next superframe starts, the remaining cycles are
 pilot cycles. If a superframe starts before the calendar ends, the rest of the
@@ -151,7 +154,11 @@ w    ``AM[w]``
 1    ``64'hA5C3_690F_F096_3C5A``
 2    ``64'h3C5A_F096_A5C3_0F69``
 3    ``64'hC3A5_0F69_5A3C_F096``
+4    ``64'h96F0_C3A5_5A3C_0F69``
+5    ``64'h690F_3C5A_A5C3_F096``
 ===  ==========================
+
+Words 4 and 5 are sent only after the late change.
 
 Payload stream and interleaver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -856,11 +856,97 @@ cells swapped in, extra registers on a lane path, and a missing parasitics file.
 Late change
 -----------
 
-After sign-off the alignment marker will grow from four to six words per
+After sign-off the alignment marker grows from four to six words per
 superframe. ``AM_LEN`` is one constant in the marker inserter, next to the
 table of marker words, and the sequencer and the arm checks take their marker
 length from it. The default programme then has 126 pilot cycles, so that 6 +
-126 + 4,096 = 4,228 keeps ``SF_LEN``. The change touches the marker inserter
-and the interleaver's read-address logic beside the macros, where the spare
-cells are placed. It is made as an ECO with the outline and pins of the
-partition and the top unchanged.
+126 + 4,096 = 4,228 keeps ``SF_LEN``. The change is made as an ECO on the
+routed partition, with the outline and pins of the partition and the whole top
+unchanged, and it is signed off at the same limits as the frozen design under
+the level names ``txf_sc_eco`` and ``txf_top_eco``.
+
+What changes at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port, register address, field or reset value changes. A superframe starts
+with six marker cycles instead of four, and the arm checks count six.
+
+=====================  ===================================  ===================================
+item                   frozen design                        after the late change
+=====================  ===================================  ===================================
+``AM_LEN``             4 marker cycles per superframe       6 marker cycles per superframe
+marker words           ``AM[0]`` to ``AM[3]``               ``AM[0]`` to ``AM[5]``
+default programme      4 marker, 128 pilot and 4,096 data   6 marker, 126 pilot and 4,096 data
+                       cycles                               cycles
+default calendar       (pilot 4, data 128) 32 times         pilot 2, data 128, then (pilot 4,
+                                                            data 128) 31 times
+bad calendar           4 + calendar cycles differs from     6 + calendar cycles differs from
+                       ``SF_LEN``                           ``SF_LEN``
+shortest superframe    516                                  518
+that an arm accepts
+``SF_LEAD``            164                                  unchanged
+``TAKE_LEAD``          135                                  unchanged
+``LATENCY``            138 in every format                  unchanged
+line rate              128 Gb/s at DP-16QAM                 unchanged
+=====================  ===================================  ===================================
+
+The two new words ``AM[4]`` and ``AM[5]`` are given with the others in
+Interface, Symbol contents. Like words 0 to 3 they are a complementary pair,
+and each 16-bit quarter of every word holds eight ones.
+
+The pilot sequence is loaded in the first marker cycle as before and advances
+only in pilot cycles, so the pilot symbols of a calendar are unchanged. The
+default calendar keeps its first data cycle at cycle 8 of the superframe,
+because its first pilot run is two cycles shorter.
+
+Arm checks
+~~~~~~~~~~
+
+The partition's check walk and the ``CHECK`` register are unchanged, and only
+the marker length added to the calendar cycles differs. The top compares
+``SF_LEN`` with ``SF_LEN_MIN`` = 516 itself and is not changed, so an
+``SF_LEN`` of 516 or 517 passes the top's check. No calendar fits such a
+superframe with 512 data cycles, and every enabled partition refuses it. The
+arm then completes with ``apb_pslverr``, and ``STATUS`` shows a bad calendar
+(bit 4) for a calendar of 512 data cycles, or a bad data count (bit 5) for one
+that was shortened to fit. The table gives the outcome of an arm with the same
+calendar in every enabled partition, the two defaults being those of the table
+above.
+
+================  ======  ==============  ==============  ========
+calendar          SF_LEN  faults          ``CHECK``,      arm
+                                          data / all
+================  ======  ==============  ==============  ========
+late default      4,228   none            4,096 / 4,222   accepted
+frozen default    4,228   bad calendar    4,096 / 4,224   refused
+data 512          516     bad calendar    512 / 512       refused
+data 510          516     bad data count  510 / 510       refused
+data 512          518     none            512 / 512       accepted
+================  ======  ==============  ==============  ========
+
+Superframe boundary
+~~~~~~~~~~~~~~~~~~~
+
+Takes follow the first pop of each block wherever the calendar places it, so
+the take contract, the latency of 138 cycles in every format and ``SF_LEAD``
+do not change. A new superframe starts with six marker cycles, so its first
+take comes at most 135 cycles before the superframe reaches the output, and
+the last burst of the old superframe and the first of the new one are
+separated by at least 6 idle cycles instead of 4. Takes still carry their set
+index, because ``ROUND_TRIP`` may be set up to 15.
+
+Partition logic
+~~~~~~~~~~~~~~~
+
+The RTL change is the constant ``AM_LEN`` and two rows of the marker-word
+table in ``txf_marker_insert``. The partition passes the marker length to the
+sequencer and to the check on ``marker_cycles``, so the sequencer's marker
+count and the fault comparison follow without an edit of their own.
+Synthesis folds the constant into them, and the ECO therefore rebuilds logic
+in ``txf_param_set`` as well.
+
+The interleaver is not changed. Its read address, bank select and rotate
+amount advance only on the pop flag that the descriptor carries, and a marker
+cycle carries no pop, so the two added marker cycles delay the reads of a
+superframe without any change to the read-address logic. The spare cells
+beside it stay unused.

@@ -39,6 +39,10 @@ MARKER_SIX_CAL = [["pilot", 2], ["data", 128]] + runs([("pilot", 4), ("data", 12
 # default programme written without the marker cycles
 NO_MARKER_CAL = [["pilot", 8], ["data", 128]] + runs([("pilot", 4), ("data", 128)], 31)
 
+# 6 marker + 16 pilot + 2048 data = 2070, and 6 marker + 16 pilot + 1024 data = 1046
+MARKER_SIX_MIXED_SF_LEN = 2070
+MARKER_SIX_SHORT_SF_LEN = 1046
+
 
 def seed(sc, salt=0):
     return (0x2F1B + 0x1357 * sc + 0x0A11 * salt) & 0x7FFF
@@ -185,6 +189,42 @@ def build_cases():
     return cases
 
 
+# cases for the six-word marker of the late change, run with --marker-words 6
+def build_late_cases():
+    cases = {}
+
+    cases["default_programme"] = case(
+        "every subcarrier at DP-16QAM on the 126-pilot default programme, lanes in order",
+        [step(shadows(ALL, QAM16, MARKER_SIX_CAL), superframes=2,
+              sf_len=4228, sc_enable=ALL, slot_map=IDENTITY)])
+
+    cases["arm_checks"] = case(
+        "the four-word default programme is refused, and SF_LEN 516 passes the top but no partition",
+        [step(shadows(ALL, QAM16, DEFAULT_CAL), [["bad calendar", sc] for sc in ALL], superframes=0,
+              sf_len=4228, sc_enable=ALL, slot_map=IDENTITY),
+         step({"0": partition(QPSK, 1, [["data", 512]])}, [["bad calendar", 0]], superframes=0,
+              sf_len=516, sc_enable=[0]),
+         step({"0": partition(QPSK, 1, [["data", 510]])}, [["bad data count", 0]], superframes=0),
+         step({"0": partition(QPSK, 1, [["data", 512]])}, [["bad calendar", 0]], superframes=0,
+              sf_len=517),
+         step({"0": partition(QPSK, 0x1234, [["data", 512]])}, superframes=2, sf_len=518)])
+
+    mixed = [QPSK, QAM8, QAM16, QAM8, QPSK, QAM16, QAM16, QAM8]
+    rotated = [(sc + 1) % NUM_SC for sc in ALL]
+    kept = [sc for sc in ALL if sc not in (3, 6)]
+    cases["hitless_change"] = case(
+        "three changes in a row with six marker cycles at every swap: format, slot map and SF_LEN, "
+        "then two subcarriers off",
+        [step(shadows(ALL, QAM16, MARKER_SIX_CAL), superframes=2,
+              sf_len=4228, sc_enable=ALL, slot_map=IDENTITY),
+         step(shadows(ALL, mixed, runs([("pilot", 1), ("data", 128)], 16), salt=1), superframes=2,
+              sf_len=MARKER_SIX_MIXED_SF_LEN, slot_map=rotated),
+         step(shadows(kept, QPSK, SHORT_CAL, salt=2), superframes=2,
+              sf_len=MARKER_SIX_SHORT_SF_LEN, sc_enable=kept, slot_map=IDENTITY)])
+
+    return cases
+
+
 def dump(value, indent=0):
     pad = "  " * indent
     if isinstance(value, dict):
@@ -215,7 +255,8 @@ def main():
     args = parser.parse_args()
 
     wanted = {f"{name}.json": dump(body) + "\n" for name, body in build_cases().items()}
-    present = {path.name for path in HERE.glob("*.json")}
+    wanted.update({f"late_change/{name}.json": dump(body) + "\n" for name, body in build_late_cases().items()})
+    present = {path.relative_to(HERE).as_posix() for path in HERE.glob("**/*.json")}
     stale = [name for name, text in wanted.items()
              if not (HERE / name).exists() or (HERE / name).read_text() != text]
     extra = sorted(present - set(wanted))
@@ -228,6 +269,7 @@ def main():
         return 1 if stale or extra else 0
 
     for name in stale:
+        (HERE / name).parent.mkdir(exist_ok=True)
         (HERE / name).write_text(wanted[name])
         print(f"wrote tests/cases/{name}")
     for name in extra:

@@ -11,6 +11,7 @@ include flow/top.mk
 include scripts/targets.mk
 include scripts/sims.mk
 include scripts/flat.mk
+include eco/eco.mk
 include ci.mk
 
 # Every level from a clean checkout to GDS, the hand-off views, the whole sign-off run of each

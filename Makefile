@@ -14,16 +14,17 @@ include scripts/flat.mk
 include eco/eco.mk
 include ci.mk
 
-# Every level from a clean checkout to GDS, the hand-off views, the whole sign-off run of each
-# level and the project's own scripts. Each step runs even after another fails, so that one run
-# shows every miss; it takes hours and stays out of CI.
+# Every level from a clean checkout to GDS, the late change's ECO on the routed partition, the
+# hand-off views, the whole sign-off run of each level and the project's own scripts. Each step
+# runs even after another fails, so that one run shows every miss; it takes hours and stays out
+# of CI.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS ?= 4
 # SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) sc-final sc-views top-final handoff
-	$(MAKE) -k signoff-sc signoff-top signoff-scripts
+	$(MAKE) sc-final sc-views top-final handoff sc-eco sc-eco-views top-eco-gds
+	$(MAKE) -k signoff-sc signoff-top signoff-eco signoff-scripts flat-timing-eco
 
 .PHONY: signoff-sc signoff-top signoff-scripts
 signoff-sc:

@@ -950,3 +950,32 @@ amount advance only on the pop flag that the descriptor carries, and a marker
 cycle carries no pop, so the two added marker cycles delay the reads of a
 superframe without any change to the read-address logic. The spare cells
 beside it stay unused.
+
+ECO
+~~~
+
+The change is built on the routed partition by ``make sc-eco``, and the
+frozen flow and its database stay as they are. ``eco/rtl.patch`` and
+``eco/tb.patch`` are applied to copies of ``rtl/`` and ``tb/`` in
+``build/eco``, and the patched RTL goes through the frozen flow's synthesis
+with the same settings.
+
+Synthesis of the patched RTL also restructures logic that the change does not
+touch, so the netlists cannot be compared gate by gate. The changed registers
+are found by proof instead: Yosys compares the logic between the registers,
+macros and ports of the frozen and the new netlist, and each input it cannot
+prove equal is a changed register. The new logic of those registers is taken
+from the new netlist, down to frozen nets that have the same structure and
+still exist in the routed partition. Spare cells of the same function within
+15 um are used first, and the rest are new cells.
+
+The frozen cells are locked while the new cells are legalized into free
+sites, so no frozen cell moves or is removed. A frozen net that gains new
+loads drives them through a buffer of its own where its slack at SS is under
+100 ps or the new loads are more than six, so that its frozen paths keep
+their timing. The logic that fed the old register inputs stays in place with
+its outputs open, because removing it would reroute the frozen nets that feed
+it. Nets whose pins changed are routed again on M2 to M5, the partition's own
+signal layers, and the outline, pins, power grid and clock tree are not
+touched. Fill, extraction, the GDS and the views are made as in the frozen
+flow.

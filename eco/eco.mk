@@ -57,3 +57,101 @@ eco-bench: $(ECO)/patched $(SIM_CELLS)
 	$(call eco_bench_runs,txf_tb,txf_tb,$(ECO_TOP_FILES),$(ECO_TOP_RUNS))
 	$(call eco_bench_runs,txf_sc_tb,txf_sc_tb,$(ECO_SC_FILES),$(ECO_SC_RUNS))
 	@! grep -q 1 $(ECO_BENCH)/txf_tb/failed $(ECO_BENCH)/txf_sc_tb/failed
+
+# partition ECO on the frozen routed partition
+SC_ECO := build/txf_sc_eco
+ECO_SC_RTL = $(call eco_field,designs/txf_sc_eco.json,["files"])
+
+.PHONY: sc-eco sc-eco-synth sc-eco-views
+
+sc-eco-synth: $(SC_ECO)/1_synth.v
+
+# the patched RTL through the frozen flow's synthesis, settings unchanged
+$(SC_ECO)/1_synth.v: $(ECO)/patched flow/synth.tcl
+	@echo "txf_sc_eco 1_synth"
+	@$(call run_stage,$(call synth_env,txf_sc,$(ECO_SC_RTL),$(SC_BLACKBOXES),$(SC_PERIOD)) OUT=$(SC_ECO) \
+	  $(YOSYS) -c flow/synth.tcl,$(SC_ECO)/1_synth.log)
+	@cat $(SC_ECO)/reports/1_synth_vt.rpt
+
+# the changed registers are those whose logic Yosys cannot prove equal to the frozen netlist's; their
+# cones come from the new netlist, down to frozen nets of the same structure
+ECO_THREADS := 4
+ECO_LIBERTY = $(filter %.lib.gz,$(LIB_SS))
+$(SC_ECO)/eco_patch.tcl: $(SC_ECO)/1_synth.v $(SC)/1_synth.v $(SC)/9_final.v flow/txf_sc/eco_cones.py
+	@echo "txf_sc_eco cones"
+	@$(call run_stage,$(PYTHON) flow/txf_sc/eco_cones.py --frozen $(SC)/1_synth.v --routed $(SC)/9_final.v \
+	  --eco $(SC_ECO)/1_synth.v --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(ECO_LIBERTY) --work $(SC_ECO)/cones \
+	  --out $@ --report $(SC_ECO)/reports/8_eco_cones.rpt,$(SC_ECO)/8_eco_cones.log)
+	@head -5 $(SC_ECO)/reports/8_eco_cones.rpt
+
+SC_ECO_ENV = $(SC_ENV) OUT=$(SC_ECO) THREADS=$(ECO_THREADS) START_DB=$(SC)/9_final.odb START_SPEF=$(SC)/9_final.spef \
+  PATCH=$(SC_ECO)/eco_patch.tcl
+eco_openroad = $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit
+
+# the start that the frozen check compares with
+$(SC_ECO)/0_start.odb: $(SC)/9_final.odb flow/txf_sc/eco_start.tcl flow/txf_sc/eco_names.tcl
+	@mkdir -p $(SC_ECO)
+	@$(call run_stage,$(SC_ECO_ENV) $(eco_openroad) flow/txf_sc/eco_start.tcl,$(SC_ECO)/0_start.log)
+	@grep "nets renamed" $(SC_ECO)/0_start.log
+
+# the patch on the frozen routed partition, then the frozen flow's final stage
+$(SC_ECO)/8_route.odb: $(SC_ECO)/eco_patch.tcl $(SC)/9_final.odb $(SC)/9_final.spef flow/txf_sc/eco_late.tcl \
+  flow/txf_sc/eco_names.tcl
+	@echo "txf_sc_eco 8_eco"
+	@mkdir -p $(SC_ECO)/reports
+	@$(call run_stage,$(SC_ECO_ENV) $(eco_openroad) flow/txf_sc/eco_late.tcl,$(SC_ECO)/8_eco.log)
+	@cat $(SC_ECO)/reports/8_eco_before.rpt $(SC_ECO)/reports/8_eco_grt.rpt $(SC_ECO)/reports/8_eco.rpt | grep -v "^reused"
+	@grep "Number of violations" $(SC_ECO)/8_eco.log | tail -1
+
+# fill, checks, extraction and netlist as the frozen flow's final stage
+$(SC_ECO)/9_final.odb: $(SC_ECO)/8_route.odb flow/final.tcl
+	@echo "txf_sc_eco 9_final"
+	@$(call run_stage,$(SC_ECO_ENV) $(eco_openroad) flow/final.tcl,$(SC_ECO)/9_final.log)
+	@cat $(SC_ECO)/reports/9_final.rpt
+
+$(SC_ECO)/9_final.gds: $(SC_ECO)/9_final.odb
+	@$(call run_stage,$(KLAYOUT_PYTHON) flow/gds.py --def $(SC_ECO)/9_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --empty $(MACROS) --out $@,$(SC_ECO)/9_final_gds.log)
+
+# views for the top, one corner a session as for the frozen partition
+$(SC_ECO)/views/txf_sc.lef: $(SC_ECO)/9_final.odb flow/abstract.tcl flow/mode_sdc.tcl flow/lef_pin_cutouts.py
+	@echo "txf_sc_eco views"
+	@$(call run_stage,$(SC_ECO_ENV) CORNER=ss $(eco_openroad) flow/abstract.tcl,$(SC_ECO)/views_ss.log)
+	@$(PYTHON) flow/lef_pin_cutouts.py $(SC_ECO)/views/txf_sc.lef $(TECH_LEF)
+	@$(call run_stage,$(SC_ECO_ENV) CORNER=tt $(eco_openroad) flow/abstract.tcl,$(SC_ECO)/views_tt.log)
+	@$(call run_stage,$(SC_ECO_ENV) CORNER=ff $(eco_openroad) flow/abstract.tcl,$(SC_ECO)/views_ff.log)
+	@$(foreach mode,func shift,$(call run_stage,$(SC_ECO_ENV) MODE=$(mode) \
+	  MODE_SDC="$(addprefix constraints/txf_sc/,$(mode).sdc conditions.sdc clk_core.sdc)" \
+	  $(eco_openroad) flow/mode_sdc.tcl,$(SC_ECO)/views_$(mode)_sdc.log);)
+
+sc-eco: $(SC_ECO)/9_final.gds $(SC_ECO)/0_start.odb
+sc-eco-views: $(SC_ECO)/views/txf_sc.lef
+
+# the frozen top with the ECO partition's layout in its eight places
+TOP_ECO := build/txf_top_eco
+.PHONY: top-eco-gds
+top-eco-gds: $(TOP_ECO)/9_final.gds
+
+$(TOP_ECO)/9_final.gds: $(TOP)/9_final.odb $(SC_ECO)/9_final.gds
+	@mkdir -p $(TOP_ECO)
+	@$(call run_stage,$(KLAYOUT_PYTHON) flow/txf_top/gds.py --def $(TOP)/9_final.def \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_SC_LEF) \
+	  --gds $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --block $(SC_ECO)/9_final.gds --empty $(MACROS) --out $@,$(TOP_ECO)/9_final_gds.log)
+
+# sign-off of both ECO levels, the partition first
+.PHONY: signoff-eco signoff-sc-eco signoff-top-eco
+signoff-eco:
+	$(MAKE) -k signoff-sc-eco signoff-top-eco
+
+signoff-sc-eco:
+	$(SIGNOFF) run signoff/txf_sc_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/txf_sc_eco
+
+signoff-top-eco: signoff-sc-eco
+	$(SIGNOFF) run signoff/txf_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/txf_top_eco
+
+# flat timing of the frozen top with the ECO partition in every place
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	$(MAKE) flat-timing FLAT=build/flat_eco FLAT_SC_NETLIST=$(SC_ECO)/9_final.v FLAT_SC_SPEF=$(SC_ECO)/9_final.spef

@@ -57,12 +57,14 @@ plusargs = ["+test=registers", "+test=traffic +round_trip=15", "+test=traffic +r
 
 # The partition is placed eight times in the frozen top, which is not rebuilt, so its outline, pin
 # shapes and pin order must stay exactly as signed off. Every placed cell keeps its place and the
-# clock tree is not touched: the change is built from spare cells and new cells in free sites.
+# clock tree is not touched: the change is built from spare cells and new cells in free sites. The
+# start is the frozen routed partition with the nets renamed that share a cell's name, which a
+# Verilog reader takes for one object; nothing else differs from build/txf_sc/9_final.odb.
 [frozen]
-start = "build/txf_sc/9_final.odb"
+start = "build/txf_sc_eco/0_start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M5"]
-reason = "the late change lands on the signed-off partition with the top untouched: outline, pins and pin order fix the partition's place in the top, the placement and clock tree hold every cell outside the change, and the new and rerouted nets keep off M5, which carries the power straps and the via-stack rows that the top joins"
+layers = ["M6", "M7", "M8", "M9"]
+reason = "the late change lands on the signed-off partition with the top untouched: outline, pins and pin order fix the partition's place in the top, the placement and clock tree hold every cell outside the change, and new and rerouted nets stay on the partition's signal layers M2 to M5, so that the layers above, which belong to the top, stay empty; M1 is not held, because every new cell's pins take new vias to M2"
 
 # the change leaves latency and line rate as they were
 [[goal]]

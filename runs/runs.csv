@@ -45,3 +45,4 @@ txf_top_mutants_1,both,function checks (lock design bench coverage mutants),,,,,
 txf_sc_signoff_6,txf_sc,whole signoff run (74 um outline),0.0395,0.0,0.0032,0,0,1886.8,a6191a0,27 pass; ir fails 1.25% VSS at the parameter macros (8 via-stack rows 10.3 um apart); record compares the earlier outline; die 6206 um2 in its goal
 txf_top_place_3,txf_top,placement,,,,,,,,revised floorplan: copies kept; port buffers; middle stage at the middle; 3250 lane repeaters in the channels; decap tiles during gpl after three divergences (GPL-0305); floorplan check passes
 txf_sc_eco_bench_1,txf_sc_eco,bench (patched RTL),,,,,,,,15 of 15 runs pass after three bench values follow AM_LEN; latency 138 in every format; 128.0 Gb/s
+txf_sc_eco_1,txf_sc_eco,sign-off (whole),0.02853,0.0,0.00989,,0,1920.2,b2336af,SIGNOFF PASS 29 checks; 131 register inputs changed by proof; 374 new cells 25 spares 17 buffers; none moved or removed; 1075 nets rerouted

@@ -37,6 +37,8 @@ build folder and passes on its own. Each row names its run.
 | txf_sc hold at FF | 0 ps | +12.8 ps | runs/txf_sc_signoff_5.rst |
 | txf_sc IR drop | 0.8% (level's share) | 0.76% (estimate, macro power assumed) | runs/txf_sc_signoff_5.rst |
 | txf_sc DRC, LVS | clean | clean in every judged rule | runs/txf_sc_signoff_5.rst |
+| late change, txf_sc_eco | signed off at the same limits, frozen cells held | SIGNOFF PASS, 29 checks; setup +28.5 ps, hold +9.9 ps; none moved or removed | runs/txf_sc_eco_1.rst |
+| late change, txf_top_eco and flat timing | signed off in all eight places | not run, the top's routed database does not exist yet (**open**) | |
 | partition utilization | 53% | 54.2% placed, 58.8% routed (**miss**) | `make target-utilization` |
 | plain channels | at most 12 um | 11.9 um | `make target-channels` |
 | SLVT share | at most 28% of cells | 0% at both levels | `make target-slvt` |
@@ -106,7 +108,12 @@ Open (the first six are rows of `signoff/pending`):
 - The clean-checkout rebuild of every stage by `make signoff` in one run has not been made; the run
   named above rebuilt only what had changed (the top's stages took 1 h 57 min in
   runs/txf_top_route_3.rst, the partition's 13 min).
-- The late change (six marker words) as an ECO on the frozen partition has not been started.
+- The late change (six marker words, Specification, Late change) is built as an ECO on the routed
+  partition of commit 0820b52 by `make sc-eco`. `txf_sc_eco` gives SIGNOFF PASS with 29 checks
+  (runs/txf_sc_eco_1.rst): 131 register inputs changed, 374 new cells, 25 spares and 17 buffers,
+  no frozen cell moved or removed, setup +28.5 ps and hold +9.9 ps. `txf_top_eco` (the frozen top with
+  the ECO partition in its eight places) and flat timing with the ECO partition have not been run,
+  because the top's routed database does not exist yet.
 
 
 ## Running
@@ -125,7 +132,10 @@ placement with its checks, `signoff run --early` at both levels and the floorpla
 | `make scan-shift-sc`, `make scan-shift-top` | a pattern through every scan chain of the gate netlist |
 | `make xprop` | four-state reset simulation in Icarus, RTL and gate netlists |
 | `make flat-timing` | both levels' netlists and parasitics in one timing run, func and shift at SS and FF |
-| `make model` | reference model on `tests/cases` |
+| `make model` | reference model on `tests/cases`, and on `tests/cases/late_change` with the six-word marker |
+| `make eco-bench` | both testbenches on the RTL with the late change (`eco/*.patch` applied to copies in `build/eco`) |
+| `make sc-eco`, `make sc-eco-views` | the late change as an ECO on the routed partition, with its GDS and views |
+| `make top-eco-gds`, `make signoff-eco`, `make flat-timing-eco` | the frozen top's GDS with the ECO partition, the sign-off of both ECO levels, flat timing with the ECO partition |
 
 The project needs these tools, all installed on the build machine: the `signoff` command (version 1.6d), which is
 the project's sign-off and is never replaced by the project's own checks; OpenROAD with OpenSTA, Yosys with

@@ -82,5 +82,9 @@ all, so that no frozen net loses a load. The bench on the final netlist (gatesim
 the new netlist and with the RTL, DRC, LVS and IR drop pass; mutants are 86.7% of 30 by the design's
 own bench.
 
-Not checked here: the frozen top with the ECO partition (``txf_top_eco``) and flat timing across
-both levels, because the top's routed database does not exist yet.
+The frozen top with the ECO partition (``txf_top_eco``) was run only in part, because the top's
+routed database does not exist yet. With ``--only lock,design,bench,coverage,mutants`` its five
+checks pass (mutants with two survivors, a clock gate's test enable and
+``entry_available``, as in the frozen top), and ``--early`` on the top's synthesized netlist with
+the ECO partition's views passes ``sdc``, ``constrained`` and ``exceptions``. Its layout and timing
+checks and flat timing across both levels have not been run.

@@ -949,7 +949,8 @@ The interleaver is not changed. Its read address, bank select and rotate
 amount advance only on the pop flag that the descriptor carries, and a marker
 cycle carries no pop, so the two added marker cycles delay the reads of a
 superframe without any change to the read-address logic. The spare cells
-beside it stay unused.
+beside it serve the new logic of the sequencer and the check, whose inputs
+lie near them.
 
 ECO
 ~~~

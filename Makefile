@@ -23,7 +23,7 @@ SIGNOFF_THREADS ?= 4
 # SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) sc-final sc-views top-final handoff sc-eco sc-eco-views top-eco-gds
+	$(MAKE) sc-final sc-views top-final handoff sc-eco sc-eco-views top-eco-gds eco-handoff top-eco-handoff
 	$(MAKE) -k signoff-sc signoff-top signoff-eco signoff-scripts flat-timing-eco
 
 .PHONY: signoff-sc signoff-top signoff-scripts

@@ -146,6 +146,19 @@ macro's own and counts from the bumps, so the drop in the package and the bumps
 belongs to the chip. The power estimate is given in Specification, Power grid,
 and the measured figure comes from the power check on the workload run.
 
+Late change
+-----------
+
+The six-word alignment marker (see Specification, Late change) is built as an
+ECO of the partition alone. The ECO partition has the frozen partition's
+outline, pins and abstract LEF, so it takes the frozen partition's place in all
+eight positions and the top is not changed. ``make eco-handoff`` writes its
+GDS, database, LEF, Liberty, netlist, SPEF and SDC to
+``build/handoff/txf_sc_eco``, and ``make top-eco-handoff`` the top's GDS with
+the ECO partition merged in to ``build/handoff/txf_top_eco``. The ports and
+their timing contracts are unchanged. Software writes the 126-pilot default
+programme, because an arm now counts six marker cycles in every calendar.
+
 Sign-off status
 ---------------
 

@@ -140,6 +140,27 @@ $(TOP_ECO)/9_final.gds: $(TOP)/9_final.odb $(SC_ECO)/9_final.gds
 	  --gds $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --block $(SC_ECO)/9_final.gds --empty $(MACROS) --out $@,$(TOP_ECO)/9_final_gds.log)
 
+# hand-off of the late change: the ECO partition with its database and views, and the frozen top's
+# layout with it
+ECO_HANDOFF := build/handoff/txf_sc_eco
+TOP_ECO_HANDOFF := build/handoff/txf_top_eco
+.PHONY: eco-handoff top-eco-handoff
+eco-handoff: $(ECO_HANDOFF)/txf_sc.gds
+top-eco-handoff: $(TOP_ECO_HANDOFF)/txf_top.gds
+
+$(ECO_HANDOFF)/txf_sc.gds: $(SC_ECO)/9_final.gds $(SC_ECO)/views/txf_sc.lef
+	mkdir -p $(ECO_HANDOFF)
+	cp $(SC_ECO)/9_final.gds $(ECO_HANDOFF)/txf_sc.gds
+	cp $(SC_ECO)/9_final.odb $(ECO_HANDOFF)/txf_sc.odb
+	cp $(SC_ECO)/views/txf_sc.lef $(SC_ECO)/views/txf_sc_ss.lib $(SC_ECO)/views/txf_sc_tt.lib $(SC_ECO)/views/txf_sc_ff.lib $(ECO_HANDOFF)/
+	cp $(SC_ECO)/9_final.v $(ECO_HANDOFF)/txf_sc.v
+	cp $(SC_ECO)/9_final.spef $(ECO_HANDOFF)/txf_sc.spef
+	cp $(SC_ECO)/views/txf_sc_func.sdc $(SC_ECO)/views/txf_sc_shift.sdc $(ECO_HANDOFF)/
+
+$(TOP_ECO_HANDOFF)/txf_top.gds: $(TOP_ECO)/9_final.gds
+	mkdir -p $(TOP_ECO_HANDOFF)
+	cp $(TOP_ECO)/9_final.gds $(TOP_ECO_HANDOFF)/txf_top.gds
+
 # sign-off of both ECO levels, the partition first, since the top's levels check reads its report
 .PHONY: signoff-eco signoff-sc-eco signoff-top-eco
 signoff-eco:

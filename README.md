@@ -136,6 +136,7 @@ placement with its checks, `signoff run --early` at both levels and the floorpla
 | `make eco-bench` | both testbenches on the RTL with the late change (`eco/*.patch` applied to copies in `build/eco`) |
 | `make sc-eco`, `make sc-eco-views` | the late change as an ECO on the routed partition, with its GDS and views |
 | `make top-eco-gds`, `make signoff-eco`, `make flat-timing-eco` | the frozen top's GDS with the ECO partition, the sign-off of both ECO levels, flat timing with the ECO partition |
+| `make eco-handoff`, `make top-eco-handoff` | the ECO partition's database and views, and the top's GDS with it, in `build/handoff/` |
 
 The project needs these tools, all installed on the build machine: the `signoff` command (version 1.6d), which is
 the project's sign-off and is never replaced by the project's own checks; OpenROAD with OpenSTA, Yosys with

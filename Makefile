@@ -24,7 +24,7 @@ SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) sc-final sc-views top-final handoff sc-eco sc-eco-views top-eco-gds eco-handoff top-eco-handoff
-	$(MAKE) -k signoff-sc signoff-top signoff-eco signoff-scripts flat-timing-eco
+	$(MAKE) -k signoff-sc signoff-top signoff-eco signoff-scripts eco-scripts flat-timing-eco
 
 .PHONY: signoff-sc signoff-top signoff-scripts
 signoff-sc:

@@ -172,6 +172,13 @@ signoff-sc-eco:
 signoff-top-eco:
 	$(SIGNOFF) run signoff/txf_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/txf_top_eco
 
+# the project's own scripts on the ECO partition
+.PHONY: eco-scripts
+eco-scripts:
+	$(MAKE) -k scan-shift-sc xprop-sc-gate SIMS=build/sims_eco SIM_SC_NETLIST=$(SC_ECO)/9_final.v
+	$(MAKE) -k target-utilization target-slvt target-insertion TARGETS_SC_DB=$(SC_ECO)/9_final.odb \
+	  TARGETS_SC_SPEF=$(SC_ECO)/9_final.spef TARGETS_SC_REPORT=$(SC_ECO)/reports/9_final.rpt
+
 # flat timing of the frozen top with the ECO partition in every place
 .PHONY: flat-timing-eco
 flat-timing-eco:

@@ -82,6 +82,13 @@ all, so that no frozen net loses a load. The bench on the final netlist (gatesim
 the new netlist and with the RTL, DRC, LVS and IR drop pass; mutants are 86.7% of 30 by the design's
 own bench.
 
+The project's own scripts on the ECO partition (``make eco-scripts``): the scan shift passes
+through both chains (1,214 and 1,213 flops, 2,461 shift cycles) and the four-state reset
+simulation of the netlist passes. Utilization is 53.8% against 53% within 2 points, and no cell is
+SLVT. The clock insertion at SS is 323.4 ps against 200 ps (320.4 ps in the frozen partition), the
+miss that ``signoff/pending`` lists as ``clock_insertion``. The channel check fails in the frozen
+partition of 0820b52 and the ECO alike (12.63 um against 12 um), since the ECO moves no macro.
+
 The frozen top with the ECO partition (``txf_top_eco``) was run only in part, because the top's
 routed database does not exist yet. With ``--only lock,design,bench,coverage,mutants`` its five
 checks pass (mutants with two survivors, a clock gate's test enable and

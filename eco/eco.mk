@@ -173,9 +173,13 @@ signoff-top-eco:
 	$(SIGNOFF) run signoff/txf_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/txf_top_eco
 
 # the project's own scripts on the ECO partition
-.PHONY: eco-scripts
-eco-scripts:
+.PHONY: eco-scripts eco-sims eco-targets
+eco-scripts: eco-sims eco-targets
+
+eco-sims:
 	$(MAKE) -k scan-shift-sc xprop-sc-gate SIMS=build/sims_eco SIM_SC_NETLIST=$(SC_ECO)/9_final.v
+
+eco-targets:
 	$(MAKE) -k target-utilization target-slvt target-insertion TARGETS_SC_DB=$(SC_ECO)/9_final.odb \
 	  TARGETS_SC_SPEF=$(SC_ECO)/9_final.spef TARGETS_SC_REPORT=$(SC_ECO)/reports/9_final.rpt
 

@@ -77,7 +77,8 @@ The frozen check reports 391 cells added (374 logic cells and 17 buffers), none 
 moved, and 1,075 nets rerouted: the 416 new nets, the 245 frozen nets that gained a load, and
 neighbours that the detailed router moved. Outline, pin shapes, pin order, ports, placement, clock
 tree and the empty layers M6 to M9 are unchanged, and the abstract LEF is byte for byte the frozen
-one. The old logic of the 131 register inputs stays in place with 131 outputs open, 345 cells in
+one. In the DEF the special nets (the power grid), the pins and the die area are identical to the
+frozen partition's; this was a comparison of the two files, not a sign-off check. The old logic of the 131 register inputs stays in place with 131 outputs open, 345 cells in
 all, so that no frozen net loses a load. The bench on the final netlist (gatesim), equivalence with
 the new netlist and with the RTL, DRC, LVS and IR drop pass; mutants are 86.7% of 30 by the design's
 own bench.

@@ -51,3 +51,5 @@ txf_top_grt_8c,txf_top,global route (probe),-0.5655,-92.137,-0.0903,6836,,4696.8
 txf_top_grt_8d,txf_top,global route,-0.9139,-42.311,-0.1200,1958,,4772.6,dc131fe,lane repeaters spread over the upper 48 um of each channel; station registers drive the channel wires (560 ps slew); partition pins 632 ps
 txf_top_grt_8e,txf_top,global route (probe),-0.5794,-60.514,-0.0744,2041,,,dc131fe,as 8d with the trunk and tree 16 rows above the partitions: partition pins 626 ps spread 24 ps
 txf_top_grt_8f,txf_top,global route (probe),-0.2824,-28.118,-0.0789,1412,,,dc131fe,as 8e with a BUFx12f driver at every lane and station register and BUFx8 lane repeaters; taken into the flow
+txf_sc_eco_bench_1,txf_sc_eco,bench (patched RTL),,,,,,,,15 of 15 runs pass after three bench values follow AM_LEN; latency 138 in every format; 128.0 Gb/s
+txf_sc_eco_1,txf_sc_eco,sign-off (whole),0.02853,0.0,0.00989,,0,1920.2,b2336af,SIGNOFF PASS 29 checks; 131 register inputs changed by proof; 374 new cells 25 spares 17 buffers; none moved or removed; 1075 nets rerouted

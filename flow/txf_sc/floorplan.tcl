@@ -34,7 +34,9 @@ set regfile_width 8.36
 set regfile_height 33.6
 set channel $::env(CHANNEL)
 set pair_width [expr {2 * $regfile_width + $channel}]
-set pair_gap 0.5
+# The pairs stand 2.2 um apart so that the gaps between the outer regfiles and the core edges stay
+# under the 12 um of a plain channel on the 74 um outline (12.63 um at a gap of 0.5).
+set pair_gap 2.2
 set span [expr {2 * $pair_width + $pair_gap}]
 set span_lx [expr {$x_mid - $span / 2}]
 # bottom edge on the M4 pitch, so that the pins sit on tracks

@@ -246,7 +246,10 @@ them has run yet.
        Each hop is at most about 370 um, and the depth is the same for every
        partition.
      - The top's global-route report of routed against Manhattan length for
-       every hop, and setup at SS on these paths; not yet run
+       every hop (runs/txf_top_grt_8.rst): the longest hop is 577 um, from
+       partition 0's pin stage to the ``pin_map_write`` registers of
+       partitions 5 to 7, beyond the 375 um reach, and routes run up to 4.4
+       times their Manhattan length; open
    * - R13
      - high
      - A lane repeater in the band above a partition pulls each lane bit that
@@ -258,9 +261,10 @@ them has run yet.
        do not fit the band's free tracks run on M6 over the partitions, with
        one M7 branch per bit down into the slice, and the track budget counts
        the M7 crossings at each partition's north edge.
-     - The top's global route before detailed routing: M7 use at each
-       partition's north edge and the count across the middle of the strip;
-       not yet run
+     - The top's global route before detailed routing
+       (runs/txf_top_grt_8.rst): 752 and 760 M7 nets against 1,086 free
+       tracks at the north edges of partitions 3 and 4, at most 386 at the
+       others, and 784 M6 nets across the middle line
    * - R14
      - medium
      - Local trees held within 20 ps of their tap leave the lane registers of
@@ -271,8 +275,12 @@ them has run yet.
        within 10 ps of one common arrival, the mean of the partitions' port
        registers, and the partition's port registers within 10 ps of each
        other.
-     - The clocks check's port skew at both levels, and the spread of the
-       port registers at each tap from the project's own scripts; not yet run
+     - The partition's port skew, 22.7 ps at SS in its sign-off
+       (runs/txf_sc_signoff_7.rst), with its port registers 17.5 to 21.7 ps
+       apart against 10 ps (runs/txf_sc_port_clock_1.rst, open). The top's
+       port registers lie within 8 ps of the common arrival at SS and FF on
+       the placement estimate; the top's clocks check has not been run on
+       the revised floorplan
    * - R15
      - medium
      - The partition insertion of 200 ps is 86 ps under the measured 286 ps,
@@ -285,8 +293,10 @@ them has run yet.
        timing views at SS and is checked at FF. The 200 ps stays the target.
        The reach of one cycle is derived again with the derate on the
        unshared clock taken out.
-     - Hold at FF and setup at SS across the slice-to-partition ports, in the
-       top's run and in flat timing; not yet run
+     - The tree stage's tap table at SS and FF (runs/txf_top_grt_8.rst);
+       hold at FF and setup at SS across the slice-to-partition ports in the
+       top's sign-off and in flat timing have not been run on the revised
+       floorplan
    * - R16
      - low
      - A die sized for 53% of the routed area reads about 49% at placement,
@@ -294,6 +304,6 @@ them has run yet.
        although the outline is right.
      - 53% is the routed figure. The placed check in CI holds 49% +- 2 (see
        Specification, Cells and area).
-     - The floorplan check in CI on the placed partition, and
-       ``make target-utilization`` on the routed partition; not yet run on
-       the new outline
+     - The floorplan check in CI on the placed partition (49% +- 2), and
+       ``make target-utilization`` on the routed partition, 53.0%
+       (runs/txf_sc_signoff_7.rst)

@@ -497,7 +497,7 @@ netlist's area instead of 53%. With 1,615.6 um2 of cells after the scan swap
 and 1,299.1 um2 of macros (the partition's floorplan report of the new
 outline), the core is (1,615.6 + 1,299.1) / 0.48 = 6,072 um2, or 82.998 x
 73.170 um, in a die of 83.862 x 74.000 um (6,206 um2), and the routed partition
-then reads about 53%. The regfile pairs set a floor of 58 um plus the
+then reads about 53%. The regfile pairs set a floor of 60 um plus the
 keep-outs, and the extra width of the outline lies beside them along the north
 edge.
 
@@ -567,9 +567,11 @@ the east, centred on the partition. In each pair bank 0 is mirrored (pins east)
 and bank 1 is not (pins west), and the two face one logic channel that holds
 the write data, the bank select and the read-data register of that half. The
 channel is at most 12 um wide (11.9 um in the flow), so a pair is at most 2 x
-8.36 + 12 = 28.7 um wide and both pairs take at most 58 um of the north edge.
-The 83.862 um outline leaves about 26 um of that edge beside the pairs, half
-on each side. M1 to M4 are blocked over the macros, so the read data leaves
+8.36 + 12 = 28.7 um wide. The pairs stand 2.2 um apart, and both take at most
+60 um of the north edge. The 83.862 um outline leaves about 24 um of that edge
+beside the pairs, half on each side, so that the gap between an outer regfile
+and the core edge (11.78 um) is a plain channel under 12 um. With the pairs
+0.5 um apart that gap was 12.63 um. M1 to M4 are blocked over the macros, so the read data leaves
 each channel at its south end, and the rotate sits just south of the pairs.
 Each macro has a keep-out ring of 1 um.
 

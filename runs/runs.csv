@@ -54,3 +54,4 @@ txf_top_grt_8f,txf_top,global route (probe),-0.2824,-28.118,-0.0789,1412,,,dc131
 txf_sc_eco_bench_1,txf_sc_eco,bench (patched RTL),,,,,,,,15 of 15 runs pass after three bench values follow AM_LEN; latency 138 in every format; 128.0 Gb/s
 txf_sc_eco_1,txf_sc_eco,sign-off (whole),0.02853,0.0,0.00989,,0,1920.2,b2336af,SIGNOFF PASS 29 checks; 131 register inputs changed by proof; 374 new cells 25 spares 17 buffers; none moved or removed; 1075 nets rerouted
 txf_sc_signoff_7,txf_sc,whole signoff run (74 um outline),0.0343,0.0,0.0095,0,0,1874.9,4716b98,SIGNOFF PASS: 28 checks in 642 s; record written; IR 0.79%; channels 11.90 um
+txf_sc_eco_2,txf_sc_eco,whole signoff run (ECO on the partition of 4716b98),0.0330,0.0,0.0093,,0,1915.0,4716b98,SIGNOFF PASS: 29 checks in 875 s; 374 new cells, 25 spares, 17 buffers; no net renamed

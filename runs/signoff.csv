@@ -19,18 +19,18 @@ txf_sc_eco,bench_latency_cycles,138
 txf_sc_eco,bench_sc_line_gbps,128
 txf_sc_eco,bench_window_end_ns,21367.5
 txf_sc_eco,bench_window_start_ns,8683
-txf_sc_eco,cell_area_um2,1920.23
+txf_sc_eco,cell_area_um2,1915.02
 txf_sc_eco,core_area_um2,6072.96
 txf_sc_eco,die_area_um2,6205.79
 txf_sc_eco,excepted_endpoints,0
 txf_sc_eco,exceptions,4
-txf_sc_eco,hold_slack_ns,0.00989
+txf_sc_eco,hold_slack_ns,0.009258
 txf_sc_eco,period_ns,1
-txf_sc_eco,power_mw,39.8046
-txf_sc_eco,setup_slack_ns,0.02853
+txf_sc_eco,power_mw,39.7864
+txf_sc_eco,setup_slack_ns,0.033021
 txf_sc_eco,synth_cells,10673
 txf_sc_eco,timed_endpoints,11082
-txf_sc_eco,wire_length_um,86599.8
+txf_sc_eco,wire_length_um,85207.7
 txf_top,bench_latency_cycles,138
 txf_top,bench_sc_line_gbps,128
 txf_top,bench_window_end_ns,21367.5

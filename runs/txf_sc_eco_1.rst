@@ -96,3 +96,24 @@ checks pass (mutants with two survivors, a clock gate's test enable and
 ``entry_available``, as in the frozen top), and ``--early`` on the top's synthesized netlist with
 the ECO partition's views passes ``sdc``, ``constrained`` and ``exceptions``. Its layout and timing
 checks and flat timing across both levels have not been run.
+
+Second run on the partition of commit 4716b98
+---------------------------------------------
+
+The frozen partition was rebuilt with distinct names for its inserted clock buffers and with the
+regfile pairs 2.2 um apart, and the ECO was made again on it (``make sc-eco sc-eco-views``). No
+net needed a new name (``nets renamed: 0``), and the ECO again added 374 cells, reused 25 spares
+and put 17 buffers on frozen nets. ``make signoff-sc-eco SIGNOFF_ARGS=--record`` gave SIGNOFF PASS
+in 875 s, 29 checks passed:
+
+===========================  ==================  ==================
+Figure                       frozen (4716b98)    ECO
+===========================  ==================  ==================
+setup, SS                    +34.3 ps            +33.0 ps
+hold, FF                     +9.5 ps             +9.3 ps
+cell area                    1,874.9 um2         1,915.0 um2
+utilization, routed          53.0%               53.7%
+===========================  ==================  ==================
+
+The channel check passes on the rebuilt partition (11.90 um). The project's own scripts were not
+run again on this ECO, and ``txf_top_eco`` stays as above.

@@ -24,7 +24,7 @@ routing but not sign-off.
 
 - **txf_sc: SIGNOFF PASS**, 28 checks, at commit 4716b98 (runs/txf_sc_signoff_7.rst).
 - **txf_sc_eco: SIGNOFF PASS**, 29 checks, the late change as an ECO on the routed partition of commit
-  0820b52 (runs/txf_sc_eco_1.rst). It has not been run again on the partition of commit 4716b98.
+  4716b98 (runs/txf_sc_eco_1.rst, second run).
 - **txf_top: not signed off.** The last whole run is runs/txf_top_signoff_2.rst, on the first
   floorplan. The revised floorplan's global route at commit 43792ab reads setup -282.4 ps at SS,
   hold -78.9 ps at FF and 1,412 gcells of overflow (runs/txf_top_grt_8.rst). A clean-checkout run of
@@ -54,7 +54,7 @@ routing but not sign-off.
 | SLVT share | at most 28% of cells | 0% at both levels | `make target-slvt` |
 | partition insertion delay at SS | 200 ps (specification) | 290 ps mean, 324 ps latest (**miss**) | `make target-insertion` |
 | partition port registers (review R14) | within 10 ps of each other | 17.5 to 21.7 ps (**miss**) | runs/txf_sc_port_clock_1.rst |
-| late change, txf_sc_eco | same limits, frozen cells held | SIGNOFF PASS; setup +28.5 ps, hold +9.9 ps; 374 new cells, 25 spares, none moved | runs/txf_sc_eco_1.rst |
+| late change, txf_sc_eco | same limits, frozen cells held | SIGNOFF PASS; setup +33.0 ps, hold +9.3 ps; 374 new cells, 25 spares, none moved | runs/txf_sc_eco_1.rst |
 | top clock to partition pins at SS | at most 400 ps | 472 ps placed, 604 ps at global route (**miss**) | runs/txf_top_grt_8.rst |
 | top port registers to the port target | within 10 ps | within 8 ps at SS and FF, placed | runs/txf_top_grt_8.rst |
 | txf_top global route | no overflow, timing nearly met | 1,412 gcells; setup -282.4 ps at SS, hold -78.9 ps at FF (**miss**) | runs/txf_top_grt_8.rst |
@@ -101,8 +101,8 @@ Open (rows of `signoff/pending` where they are misses of a check):
   change only clock edges reaching registers already at their reset values. Their reasons are in
   runs/txf_top_mutants_1.rst, and none has a new test.
 
-The figures in the table come from the runs it names, at commits 0820b52 (txf_sc_eco), 43792ab and
-dc131fe (txf_top global route) and 4716b98 (txf_sc).
+The figures in the table come from the runs it names, at commits 43792ab and dc131fe (txf_top global
+route) and 4716b98 (txf_sc and txf_sc_eco).
 
 
 ## Running

@@ -29,8 +29,8 @@ routing but not sign-off.
   floorplan. The revised floorplan's global route at commit 43792ab reads setup -282.4 ps at SS,
   hold -78.9 ps at FF and 1,412 gcells of overflow (runs/txf_top_grt_8.rst). A clean-checkout run of
   `make signoff` was started at commit dc131fe, on the variant before the last one; it built the
-  partition, its views and the top through global route, and its detailed route had 3,544
-  violations after ten of twenty iterations when the session ended. It has not finished, so it has no
+  partition, its views and the top through global route, and its detailed route had 3,504
+  violations after twelve of twenty iterations when the session ended. It has not finished, so it has no
   record in `runs/` beyond these figures.
 - **txf_top_eco and flat timing with the ECO partition: not run**, since no routed top of the revised
   floorplan exists.

@@ -468,8 +468,8 @@ partition utilization                  53% routed,   58.8% routed on     txf_sc_
                                        49% placed    the first outline;
                                                      new outline not
                                                      yet routed
-die                                    765 x 102 um  765.990 x 102.060   top floorplan,
-                                                     um                  new outline
+die                                    765 x 102 um  765.990 x 108.000   top floorplan,
+                                                     um (**miss**)       txf_top_grt_9
 =====================================  ============  ==================  ======================
 
 The design came out at about half the estimated cells, with its whole function
@@ -485,7 +485,7 @@ um. At an average of about 0.13 um2 a cell, 22,000 cells and the 1,299 um2 of
 macros at 53% gave (2,860 + 1,299) / 0.53 = 7,850 um2, or 94 um of width, and
 the flow, which derives the width from the measured area, made it 67.0 um wide
 (txf_sc_place_1). The partition is now 74 um tall, so that the north band above
-it can grow to 22 um (see Floorplan, Strip).
+it could grow to 22 um; it is now 28 um (see Floorplan, Strip).
 
 The outline is sized from the netlist after the scan swap. The routed
 partition's cells, taps and macros, about 3,235 um2 in the first full pass, must
@@ -515,42 +515,66 @@ Floorplan
 Strip
 ~~~~~
 
-The die is a strip 102 um high, set by the encoder to the north and the DSP to
-the south. With a 20 um west block, eight partitions of 83.862 um and seven
-channels of 10.314 um it is 765.990 um long, about 7.5 times its height (top
-floorplan of the new outline). The first plan, with partitions 94 um wide, put
-it at about 844 um. The north band is 22 um high because in the first full pass
-the band's logic did not fit in 12 um at a routable density and spilled into the
-channels and the south band (runs/txf_top_signoff_2.rst), and the partitions
-are 74 um tall so that the strip keeps its height. Data enters on the north
-edge and leaves on the south edge. APB, clocks, resets and scan use the west
-end.
+The plan gives the strip a height of 102 um, set by the encoder to the north
+and the DSP to the south. With a 20 um west block, eight partitions of 83.862 um
+and seven channels of 10.314 um it is 765.990 um long. The first plan, with
+partitions 94 um wide, put it at about 844 um. The north band was 12 um high in
+the first full pass, where the band's logic did not fit at a routable density
+and spilled into the channels and the south band (runs/txf_top_signoff_2.rst).
+Revision 1 made it 22 um and the partitions 74 um tall, so that the strip kept
+its height; that band did not route. With every lane word at a fixed row (see
+below) a 22 um band overflowed by 93,041 gcells in global route, a 25 um band
+did not finish without overflow either, and a 28.08 um band routed without any
+(runs/txf_top_grt_9.rst). Before the fixed rows, the 22 um band left 1,412 to
+2,264 gcells of overflow, and its detailed route did not converge in hours
+(runs/txf_top_grt_8.rst). The band is therefore 28.08 um, and the die is 108.0
+um high, 6 um over the plan's 102 um, about 7.1 times as long as it is high.
+The plan's height is listed as missed in the README, since the encoder and the
+DSP must stand 6 um further apart. Data enters on the north edge and leaves on
+the south edge. APB, clocks, resets and scan use the west end.
 
 ===================  ==============  ===========  ===========================================
 region               width (um)      height (um)  contents
 ===================  ==============  ===========  ===========================================
-west block           20.304          100.440      ``txf_apb_regs``, ``txf_cfg_bridge``,
-                                                  ``txf_sf_ctrl``, reset synchronizers, clock
-                                                  entry, all west-edge ports
+west block           20.304          106.380      ``txf_apb_regs``, ``txf_cfg_bridge``,
+                                                  ``txf_sf_ctrl``, the APB-domain reset
+                                                  synchronizers, clock entry, all west-edge
+                                                  ports
 partitions           8 x 83.862      74.000       ``txf_sc`` 0 to 7, from west to east, at a
                                                   pitch of 94.176
 channels             7 x 10.314      74.000       repeaters and clock buffers only
-north band           whole length    22.140       lane input registers, lane stations,
+north band           whole length    28.080       lane input registers, lane stations,
                                                   crossbar slices, broadcast and read-back
-                                                  stages
+                                                  stages, the core-domain reset synchronizer
+                                                  at the middle
 south band           whole length    4.050        output buffers only
-core                 763.398         100.440
-die                  765.990         102.060      a margin of about 1 um on each side
+core                 763.398         106.380
+die                  765.990         108.000      a margin of about 1 um on each side
 ===================  ==============  ===========  ===========================================
 
 The pins of lane l stand above partition l in the encoder's lane order, lane 0
 at the west end, and its input register lies in the band below them. Each
 subcarrier's crossbar slice lies directly above its partition's ``in_data``
 pins, and the symbol ports of each subcarrier are below its partition in symbol
-order. The lane broadcast runs on M6 over the partitions and on M2 to M6 inside
-the band, with LVT repeaters in the channels and the band. The channels are
-plain, at most 12 um wide as required, and 10 um leaves room for the repeaters
-of the signals that cross them, about 1,150 at the middle of the strip.
+order. The lane broadcast runs on M6 over the partitions and on M4 and M6 inside
+the band, with LVT repeaters (BUFx8) in a column in each channel, which runs
+from the partitions' south edge to the top of the band. Each word keeps one row
+from its first channel to its last, so that its wire between two channels runs
+straight. The longest words take the highest free row: a band row takes six
+repeaters and a row beside the partitions three, since only M6 runs over the
+partitions, about 4.2 tracks a row. In the flow of runs/txf_top_grt_9.rst,
+1,341 words get repeaters, 908 of them at band rows, and the lowest row lies
+38.9 um below the partitions' north edge. The channels are plain, at most 12 um
+wide as required, and 10 um holds the repeaters of the signals that cross them,
+about 1,170 at the middle of the strip.
+
+The core-domain reset synchronizer stands in the band at the middle of the
+strip, beside the middle broadcast stage. Its output clears every lane's
+``lane_take`` register in the first cycle of a core reset; from the west block
+the hop to lane 7 was about 700 um, beyond one cycle (setup -121.0 ps at SS at
+global route), and from the middle every lane and the west block lie within
+about 390 um. Its output reaches each column through a BUFx12f tap, as
+``scan_en`` does.
 
 The longest wire that must be crossed in one cycle is the broadcast from a lane
 input register to the station four partitions away, 4 x 104 = 416 um. With LVT

@@ -26,7 +26,7 @@ TOP_SC_LIB = $(TOP_SC_VIEWS)/txf_sc_$(1).lib
 # into the channels and the south band at 12 um (runs/txf_top_signoff_2.rst).
 TOP_WEST := 20
 TOP_CHANNEL := 10
-TOP_NORTH := 22
+TOP_NORTH := 28
 TOP_SOUTH := 4
 TOP_HALO := 0.54
 TOP_TAP_DISTANCE := 25
@@ -192,12 +192,15 @@ $(TOP)/8_route.odb: $(TOP)/8_route.sum $(TOP)/8_grt.odb
 
 # repair on the routed top's own extraction, with the changed nets routed again
 $(TOP)/8_eco.sum: $(TOP)/8_route.sum FORCE
-	@$(call stage_sum,$< flow/txf_top/eco.tcl flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS))
+	@$(call stage_sum,$< flow/txf_top/eco.tcl flow/txf_top/eco_hold.tcl flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS))
 
 $(TOP)/8_eco.odb: $(TOP)/8_eco.sum $(TOP)/8_route.odb
 	@echo "txf_top 8_eco"
 	@$(call run_stage,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/txf_top/eco.tcl,$(TOP)/8_eco.log)
-	@cat $(TOP)/reports/8_eco_before.rpt $(TOP)/reports/8_eco.rpt
+	@cat $(TOP)/reports/8_eco_before.rpt $(TOP)/reports/8_eco_swap.rpt
+	@$(call run_stage,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/txf_top/eco_hold.tcl,$(TOP)/8_eco_hold.log)
+	@cat $(TOP)/reports/8_hold_before.rpt $(TOP)/reports/8_eco.rpt
+	@grep "Number of violations" $(TOP)/8_eco_hold.log | tail -1
 
 $(TOP)/9_final.sum: $(TOP)/8_eco.sum FORCE
 	@$(call stage_sum,$< flow/txf_top/final.tcl flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl flow/txf_top/gds.py $(SC)/9_final.sum,$(TOP_ENV) SC_VIEW_LEF=$(TOP_SC_VIEW_LEF))

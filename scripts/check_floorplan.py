@@ -59,6 +59,8 @@ NORTH_BAND = 21.0
 MIDDLE_REACH = 30.0
 TOP_FREE_MASTERS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REPEATER_MASTERS = re.compile(r"^(BUF|INV|HB)")
+# the partitions' own stage registers, named after the signals that they hold
+PIN_STAGE = re.compile(r"^g_sc\\?\[\d+\\?\]\.pin_")
 
 
 def check_broadcast_copies(stages):
@@ -148,6 +150,12 @@ def check_top_placement(block):
             source = register_of(register.findITerm("D").getNet())
             if source is not None:
                 middle.add(source)
+    # the slot-map write enable reaches the slice only, through its partition's stage
+    for inst in block.getInsts():
+        if PIN_STAGE.match(inst.getName()) and inst.findITerm("D") is not None:
+            source = register_of(inst.findITerm("D").getNet())
+            if source is not None:
+                middle.add(source)
     check_broadcast_copies(stages)
     report("broadcast stages above their partitions", not misplaced,
            f"{sum(map(len, stages.values())) - len(misplaced)} in the band over their own partition"
@@ -155,7 +163,7 @@ def check_top_placement(block):
     centre = (boxes[0][0] + boxes[-1][2]) / 2
     far = [inst.getName() for inst in middle if abs(microns(inst.getBBox())[0] - centre) > MIDDLE_REACH
            or microns(inst.getBBox())[1] < boxes[0][3]]
-    report("broadcast middle stage", len(middle) >= BROADCAST_BITS - 1 and not far,
+    report("broadcast middle stage", len(middle) >= BROADCAST_BITS + NUM_SC and not far,
            f"{len(middle)} registers, {len(middle) - len(far)} within {MIDDLE_REACH} um of the middle ({centre:.1f} um) in the band"
            + (f", e.g. {far[0]} away" if far else ""))
 

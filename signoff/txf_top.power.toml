@@ -1,115 +1,183 @@
 # written by scripts/bump_sites.py from build/txf_top/3_pdn.odb
-# die 631.206 x 102.060 um, 18 x 3 bumps per rail on M9
+# die 765.990 x 108.000 um, 22 x 4 bumps per rail on M9
 [power]
 sources.VDD = [
-    ["M9", 11.796, 16.030],
-    ["M9", 46.796, 16.030],
-    ["M9", 81.796, 16.030],
-    ["M9", 116.796, 16.030],
-    ["M9", 151.796, 16.030],
-    ["M9", 186.796, 16.030],
-    ["M9", 221.796, 16.030],
-    ["M9", 256.796, 16.030],
-    ["M9", 291.796, 16.030],
-    ["M9", 326.796, 16.030],
-    ["M9", 361.796, 16.030],
-    ["M9", 396.796, 16.030],
-    ["M9", 431.796, 16.030],
-    ["M9", 466.796, 16.030],
-    ["M9", 501.796, 16.030],
-    ["M9", 536.796, 16.030],
-    ["M9", 571.796, 16.030],
-    ["M9", 606.796, 16.030],
-    ["M9", 11.796, 51.030],
-    ["M9", 46.796, 51.030],
-    ["M9", 81.796, 51.030],
-    ["M9", 116.796, 51.030],
-    ["M9", 151.796, 51.030],
-    ["M9", 186.796, 51.030],
-    ["M9", 221.796, 51.030],
-    ["M9", 256.796, 51.030],
-    ["M9", 291.796, 51.030],
-    ["M9", 326.796, 51.030],
-    ["M9", 361.796, 51.030],
-    ["M9", 396.796, 51.030],
-    ["M9", 431.796, 51.030],
-    ["M9", 466.796, 51.030],
-    ["M9", 501.796, 51.030],
-    ["M9", 536.796, 51.030],
-    ["M9", 571.796, 51.030],
-    ["M9", 606.796, 51.030],
-    ["M9", 11.796, 86.030],
-    ["M9", 46.796, 86.030],
-    ["M9", 81.796, 86.030],
-    ["M9", 116.796, 86.030],
-    ["M9", 151.796, 86.030],
-    ["M9", 186.796, 86.030],
-    ["M9", 221.796, 86.030],
-    ["M9", 256.796, 86.030],
-    ["M9", 291.796, 86.030],
-    ["M9", 326.796, 86.030],
-    ["M9", 361.796, 86.030],
-    ["M9", 396.796, 86.030],
-    ["M9", 431.796, 86.030],
-    ["M9", 466.796, 86.030],
-    ["M9", 501.796, 86.030],
-    ["M9", 536.796, 86.030],
-    ["M9", 571.796, 86.030],
-    ["M9", 606.796, 86.030]
+    ["M9", 4.796, 1.500],
+    ["M9", 39.796, 1.500],
+    ["M9", 74.796, 1.500],
+    ["M9", 109.796, 1.500],
+    ["M9", 144.796, 1.500],
+    ["M9", 179.796, 1.500],
+    ["M9", 214.796, 1.500],
+    ["M9", 249.796, 1.500],
+    ["M9", 284.796, 1.500],
+    ["M9", 319.796, 1.500],
+    ["M9", 354.796, 1.500],
+    ["M9", 389.796, 1.500],
+    ["M9", 424.796, 1.500],
+    ["M9", 459.796, 1.500],
+    ["M9", 494.796, 1.500],
+    ["M9", 529.796, 1.500],
+    ["M9", 564.796, 1.500],
+    ["M9", 599.796, 1.500],
+    ["M9", 634.796, 1.500],
+    ["M9", 669.796, 1.500],
+    ["M9", 704.796, 1.500],
+    ["M9", 739.796, 1.500],
+    ["M9", 4.796, 36.500],
+    ["M9", 39.796, 36.500],
+    ["M9", 74.796, 36.500],
+    ["M9", 109.796, 36.500],
+    ["M9", 144.796, 36.500],
+    ["M9", 179.796, 36.500],
+    ["M9", 214.796, 36.500],
+    ["M9", 249.796, 36.500],
+    ["M9", 284.796, 36.500],
+    ["M9", 319.796, 36.500],
+    ["M9", 354.796, 36.500],
+    ["M9", 389.796, 36.500],
+    ["M9", 424.796, 36.500],
+    ["M9", 459.796, 36.500],
+    ["M9", 494.796, 36.500],
+    ["M9", 529.796, 36.500],
+    ["M9", 564.796, 36.500],
+    ["M9", 599.796, 36.500],
+    ["M9", 634.796, 36.500],
+    ["M9", 669.796, 36.500],
+    ["M9", 704.796, 36.500],
+    ["M9", 739.796, 36.500],
+    ["M9", 4.796, 71.500],
+    ["M9", 39.796, 71.500],
+    ["M9", 74.796, 71.500],
+    ["M9", 109.796, 71.500],
+    ["M9", 144.796, 71.500],
+    ["M9", 179.796, 71.500],
+    ["M9", 214.796, 71.500],
+    ["M9", 249.796, 71.500],
+    ["M9", 284.796, 71.500],
+    ["M9", 319.796, 71.500],
+    ["M9", 354.796, 71.500],
+    ["M9", 389.796, 71.500],
+    ["M9", 424.796, 71.500],
+    ["M9", 459.796, 71.500],
+    ["M9", 494.796, 71.500],
+    ["M9", 529.796, 71.500],
+    ["M9", 564.796, 71.500],
+    ["M9", 599.796, 71.500],
+    ["M9", 634.796, 71.500],
+    ["M9", 669.796, 71.500],
+    ["M9", 704.796, 71.500],
+    ["M9", 739.796, 71.500],
+    ["M9", 4.796, 106.500],
+    ["M9", 39.796, 106.500],
+    ["M9", 74.796, 106.500],
+    ["M9", 109.796, 106.500],
+    ["M9", 144.796, 106.500],
+    ["M9", 179.796, 106.500],
+    ["M9", 214.796, 106.500],
+    ["M9", 249.796, 106.500],
+    ["M9", 284.796, 106.500],
+    ["M9", 319.796, 106.500],
+    ["M9", 354.796, 106.500],
+    ["M9", 389.796, 106.500],
+    ["M9", 424.796, 106.500],
+    ["M9", 459.796, 106.500],
+    ["M9", 494.796, 106.500],
+    ["M9", 529.796, 106.500],
+    ["M9", 564.796, 106.500],
+    ["M9", 599.796, 106.500],
+    ["M9", 634.796, 106.500],
+    ["M9", 669.796, 106.500],
+    ["M9", 704.796, 106.500],
+    ["M9", 739.796, 106.500]
 ]
 sources.VSS = [
-    ["M9", 29.296, 16.030],
-    ["M9", 64.296, 16.030],
-    ["M9", 99.296, 16.030],
-    ["M9", 134.296, 16.030],
-    ["M9", 169.296, 16.030],
-    ["M9", 204.296, 16.030],
-    ["M9", 239.296, 16.030],
-    ["M9", 274.296, 16.030],
-    ["M9", 309.296, 16.030],
-    ["M9", 344.296, 16.030],
-    ["M9", 379.296, 16.030],
-    ["M9", 414.296, 16.030],
-    ["M9", 449.296, 16.030],
-    ["M9", 484.296, 16.030],
-    ["M9", 519.296, 16.030],
-    ["M9", 554.296, 16.030],
-    ["M9", 589.296, 16.030],
-    ["M9", 624.296, 16.030],
-    ["M9", 29.296, 51.030],
-    ["M9", 64.296, 51.030],
-    ["M9", 99.296, 51.030],
-    ["M9", 134.296, 51.030],
-    ["M9", 169.296, 51.030],
-    ["M9", 204.296, 51.030],
-    ["M9", 239.296, 51.030],
-    ["M9", 274.296, 51.030],
-    ["M9", 309.296, 51.030],
-    ["M9", 344.296, 51.030],
-    ["M9", 379.296, 51.030],
-    ["M9", 414.296, 51.030],
-    ["M9", 449.296, 51.030],
-    ["M9", 484.296, 51.030],
-    ["M9", 519.296, 51.030],
-    ["M9", 554.296, 51.030],
-    ["M9", 589.296, 51.030],
-    ["M9", 624.296, 51.030],
-    ["M9", 29.296, 86.030],
-    ["M9", 64.296, 86.030],
-    ["M9", 99.296, 86.030],
-    ["M9", 134.296, 86.030],
-    ["M9", 169.296, 86.030],
-    ["M9", 204.296, 86.030],
-    ["M9", 239.296, 86.030],
-    ["M9", 274.296, 86.030],
-    ["M9", 309.296, 86.030],
-    ["M9", 344.296, 86.030],
-    ["M9", 379.296, 86.030],
-    ["M9", 414.296, 86.030],
-    ["M9", 449.296, 86.030],
-    ["M9", 484.296, 86.030],
-    ["M9", 519.296, 86.030],
-    ["M9", 554.296, 86.030],
-    ["M9", 589.296, 86.030],
-    ["M9", 624.296, 86.030]
+    ["M9", 22.296, 1.500],
+    ["M9", 57.296, 1.500],
+    ["M9", 92.296, 1.500],
+    ["M9", 127.296, 1.500],
+    ["M9", 162.296, 1.500],
+    ["M9", 197.296, 1.500],
+    ["M9", 232.296, 1.500],
+    ["M9", 267.296, 1.500],
+    ["M9", 302.296, 1.500],
+    ["M9", 337.296, 1.500],
+    ["M9", 372.296, 1.500],
+    ["M9", 407.296, 1.500],
+    ["M9", 442.296, 1.500],
+    ["M9", 477.296, 1.500],
+    ["M9", 512.296, 1.500],
+    ["M9", 547.296, 1.500],
+    ["M9", 582.296, 1.500],
+    ["M9", 617.296, 1.500],
+    ["M9", 652.296, 1.500],
+    ["M9", 687.296, 1.500],
+    ["M9", 722.296, 1.500],
+    ["M9", 757.296, 1.500],
+    ["M9", 22.296, 36.500],
+    ["M9", 57.296, 36.500],
+    ["M9", 92.296, 36.500],
+    ["M9", 127.296, 36.500],
+    ["M9", 162.296, 36.500],
+    ["M9", 197.296, 36.500],
+    ["M9", 232.296, 36.500],
+    ["M9", 267.296, 36.500],
+    ["M9", 302.296, 36.500],
+    ["M9", 337.296, 36.500],
+    ["M9", 372.296, 36.500],
+    ["M9", 407.296, 36.500],
+    ["M9", 442.296, 36.500],
+    ["M9", 477.296, 36.500],
+    ["M9", 512.296, 36.500],
+    ["M9", 547.296, 36.500],
+    ["M9", 582.296, 36.500],
+    ["M9", 617.296, 36.500],
+    ["M9", 652.296, 36.500],
+    ["M9", 687.296, 36.500],
+    ["M9", 722.296, 36.500],
+    ["M9", 757.296, 36.500],
+    ["M9", 22.296, 71.500],
+    ["M9", 57.296, 71.500],
+    ["M9", 92.296, 71.500],
+    ["M9", 127.296, 71.500],
+    ["M9", 162.296, 71.500],
+    ["M9", 197.296, 71.500],
+    ["M9", 232.296, 71.500],
+    ["M9", 267.296, 71.500],
+    ["M9", 302.296, 71.500],
+    ["M9", 337.296, 71.500],
+    ["M9", 372.296, 71.500],
+    ["M9", 407.296, 71.500],
+    ["M9", 442.296, 71.500],
+    ["M9", 477.296, 71.500],
+    ["M9", 512.296, 71.500],
+    ["M9", 547.296, 71.500],
+    ["M9", 582.296, 71.500],
+    ["M9", 617.296, 71.500],
+    ["M9", 652.296, 71.500],
+    ["M9", 687.296, 71.500],
+    ["M9", 722.296, 71.500],
+    ["M9", 757.296, 71.500],
+    ["M9", 22.296, 106.500],
+    ["M9", 57.296, 106.500],
+    ["M9", 92.296, 106.500],
+    ["M9", 127.296, 106.500],
+    ["M9", 162.296, 106.500],
+    ["M9", 197.296, 106.500],
+    ["M9", 232.296, 106.500],
+    ["M9", 267.296, 106.500],
+    ["M9", 302.296, 106.500],
+    ["M9", 337.296, 106.500],
+    ["M9", 372.296, 106.500],
+    ["M9", 407.296, 106.500],
+    ["M9", 442.296, 106.500],
+    ["M9", 477.296, 106.500],
+    ["M9", 512.296, 106.500],
+    ["M9", 547.296, 106.500],
+    ["M9", 582.296, 106.500],
+    ["M9", 617.296, 106.500],
+    ["M9", 652.296, 106.500],
+    ["M9", 687.296, 106.500],
+    ["M9", 722.296, 106.500],
+    ["M9", 757.296, 106.500]
 ]

@@ -435,6 +435,10 @@ repair_timing -setup -setup_margin 20
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 15
 set_dont_use $::env(DONT_USE)
+# Hold repair put two HB4 cells, 223 ps at SS, on each lane_valid ahead of its fanout to the 128
+# word gates, whose BUFx2 tree from synthesis then left setup at -60.2 ps at SS; a second setup
+# pass sizes that tree and keeps the hold cells.
+repair_timing -setup -setup_margin 20 -skip_buffer_removal
 detailed_placement
 optimize_mirroring
 check_placement -verbose

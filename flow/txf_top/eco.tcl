@@ -85,6 +85,6 @@ foreach entry $swapped {
   set inst [lindex $entry 0]
   [$routed_block findInst [$inst getName]] swapMaster [$routed findMaster [[$inst getMaster] getName]]
 }
-odb::write_db $routed $out/8_eco.odb
-top_stage_report 8_eco
-top_path_report 8_eco
+odb::write_db $routed $out/8_eco_swap.odb
+top_stage_report 8_eco_swap
+top_path_report 8_eco_swap

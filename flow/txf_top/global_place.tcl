@@ -178,11 +178,41 @@ foreach inst $partitions {
     }
   }
 }
+# The slot-map write enable goes from a partition's stage to its slice only, not to a partition pin:
+# its middle register was left to the placer, which put it beside partition 0, 573 um from the stages
+# of partitions 5 to 7 (runs/txf_top_grt_8.rst).
+foreach inst [$block getInsts] {
+  if {[regexp {^g_sc\\\[[0-9]+\\\]\.pin_} [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+    set source [driver_through_buffers [[$inst findITerm D] getNet]]
+    if {$source ne "NULL" && [$source findITerm D] ne "NULL"} {
+      dict set middle_stage $source 1
+    }
+  }
+}
 foreach source [dict keys $middle_stage] {
   dict unset anchored $source
   anchor $middle_x [list $source] $middle_y 1
 }
 puts "broadcast middle stage: [dict size $middle_stage] registers at [expr {$middle_x / double($dbu)}] um"
+
+# The core-domain reset synchronizer stands beside the middle stage. Its output clears every lane's
+# lane_take register in the first cycle of a core reset, and from the west block the hop to lane 7
+# was about 700 um, beyond the reach of one cycle (setup -121.0 ps at SS at global route). From the
+# middle each lane, and the west block, is at most about 390 um away.
+set core_reset {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_core_reset\.meta|core_rst_n)\$} [$inst getName]]} {
+    lappend core_reset $inst
+  }
+}
+if {[llength $core_reset] != 2} {
+  error "core reset synchronizer: [llength $core_reset] registers found, 2 wanted"
+}
+foreach inst $core_reset {
+  dict unset anchored $inst
+  anchor $middle_x [list $inst] $middle_y 1
+}
+puts "core reset synchronizer: [join [lmap inst $core_reset {$inst getName}]] at [expr {$middle_x / double($dbu)}] um"
 
 # pack the anchors row by row in pin order
 set edges [dict create]

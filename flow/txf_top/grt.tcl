@@ -15,18 +15,12 @@ set_global_routing_layer_adjustment M6-M7 0.05
 source flow/txf_top/partitions.tcl
 obstruct_partition_m5
 
-# The global router starts its rounds again each time it drops the double-spacing rule of a
-# congested clock net, so every rule is taken off here. Fifteen rounds left 340 of overflow in
-# gcells of the band, which the detailed router clears; fifty took over an hour. With the trunk's
-# 32 nets kept at double width and spacing, it dropped the rule of one net every 15 rounds (about
-# 9 minutes each) and had not finished after 40 minutes. The detailed-routing stage puts the
-# trunk's rule back.
+# The trunk and the tree to the taps keep their double width and spacing here, as the detailed
+# router will build them, so that the clock's latency read on global-route parasitics is the routed
+# one. While the band overflowed, the global router dropped the rule of one congested clock net
+# after each set of 15 rounds and started again (GRT-0273, runs/txf_top_grt_8.rst), so every rule
+# was taken off; with the words at fixed rows the band routes without overflow.
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
 
 # Pin access first, as the detailed router will see it.
 pin_access

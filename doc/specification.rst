@@ -419,7 +419,7 @@ with a chain of their own. The chains are set at SS and checked at FF.
 =========================================  ==========  ===============
 budget at SS                               limit       measured
 =========================================  ==========  ===============
-``clk_core`` port to partition pins        400 ps      472 ps, 604 ps
+``clk_core`` port to partition pins        400 ps      474 ps, 492 ps
 partition pin to its registers             200 ps      300 ps mean
 top registers to their partition's mean    20 ps       within 9 ps
 top port registers to the port target      10 ps       within 8 ps
@@ -427,14 +427,15 @@ partition port registers to each other     10 ps       21.7 ps
 =========================================  ==========  ===============
 
 The first figure of the top's rows is read on the placement estimate after
-the tree, the second on global-route parasitics (runs/txf_top_grt_8.rst, last
-variant). The partition's figures come from its routed database
+the tree, the second on global-route parasitics with the trunk's double width
+and spacing kept (runs/txf_top_grt_9.rst, variant D). The partition's figures come from its routed database
 (runs/txf_sc_port_clock_1.rst). The partition pins miss their budget because
 the wire from the west end to the farthest tap is about 720 um, and on M4 to
 M7 at default width a repeater stage of 50 um takes 28 to 35 ps at SS.
 Longer stages read slower on global-route parasitics (795 ps for 100 um
-stages). On global-route parasitics the taps also spread by 24 to 68 ps, as
-the trunk and the lane words share the band's congested middle.
+stages). On global-route parasitics the partition pins spread by 22 ps. While
+the band overflowed and global routing took the trunk's rule off, they read
+604 ps and spread by 24 to 68 ps (runs/txf_top_grt_8.rst).
 
 The budget is bounded by on-chip variation. A path whose launch and capture
 clocks part at the root loses 5% of the unshared insertion on each side. A

@@ -55,3 +55,8 @@ txf_sc_eco_bench_1,txf_sc_eco,bench (patched RTL),,,,,,,,15 of 15 runs pass afte
 txf_sc_eco_1,txf_sc_eco,sign-off (whole),0.02853,0.0,0.00989,,0,1920.2,b2336af,SIGNOFF PASS 29 checks; 131 register inputs changed by proof; 374 new cells 25 spares 17 buffers; none moved or removed; 1075 nets rerouted
 txf_sc_signoff_7,txf_sc,whole signoff run (74 um outline),0.0343,0.0,0.0095,0,0,1874.9,4716b98,SIGNOFF PASS: 28 checks in 642 s; record written; IR 0.79%; channels 11.90 um
 txf_sc_eco_2,txf_sc_eco,whole signoff run (ECO on the partition of 4716b98),0.0330,0.0,0.0093,,0,1915.0,4716b98,SIGNOFF PASS: 29 checks in 875 s; 374 new cells, 25 spares, 17 buffers; no net renamed
+txf_top_grt_9a,txf_top,global route (probe),-1.3313,-264.853,-0.4564,93041,,5519.0,19e6725,lane words at one row through every channel with a 22 um band; global routing broke down
+txf_top_grt_9b,txf_top,global route (probe),-0.1210,-13.805,-0.0728,0,,5461.7,19e6725,as 9a with a 28 um band (die 108 um); no overflow; clock rules taken off in global route
+txf_top_grt_9c,txf_top,global route (probe),-0.2394,-19.493,0.0092,0,,5471.1,19e6725,as 9b with the trunk's rule kept and the core reset synchronizer at the middle
+txf_top_grt_9d,txf_top,global route,-0.0397,-0.810,-0.0699,0,,5464.5,19e6725,as 9c with core reset column taps and a second setup pass; the flow from 19e6725
+txf_top_grt_9e,txf_top,global route (probe),,,,,,,19e6725,as 9d with a 25 um band; GRT-0273 restarts with overflow; stopped after 26 min

@@ -38,8 +38,8 @@ figure                         A           B           C           D           E
 north band (um)                22.14       28.08       28.08       28.08       25.11
 words with repeaters           1,774       n/r         1,341       1,341       1,630
 of them at band rows           729         n/r         908         908         921
-overflow (gcells)              93,041      0           0           0           see below
-global-route time              26 min      3.5 min     4.6 min     3.7 min
+overflow (gcells)              93,041      0           0           0           not ended
+global-route time              26 min      3.5 min     4.6 min     3.7 min     over 26 min
 setup WNS at SS                -1,331.3    -121.0      -239.4      -39.7
 setup TNS at SS (ns)           -264.9      -13.8       -19.5       -0.81
 hold WNS at SS                 -456.4      -61.4       +35.9       -69.9
@@ -73,6 +73,10 @@ global-route parasitics (reports/8_grt.rpt, reports/8_grt_north_edge.rpt).
   inputs into the lane registers. These are left to a hold repair with new cells on the routed top
   (the top's ECO stage), since hold repair before routing cannot see the routed clock.
 - **E** is D with a 25 um band, to see whether a smaller step from the plan's height would do.
+  It did not: after fifteen rounds of congestion repair the global router dropped the rule of two
+  clock nets and started again (GRT-0273, ``partition_clock__clock`` and
+  ``clknet_0_local_clock_4_clock``), as the 22 um band of runs/txf_top_grt_8.rst did, and the run
+  was stopped 26 minutes into global routing with overflow left.
 
 Hops
 ----

@@ -836,29 +836,47 @@ address, reads above 0x48, and ROUND_TRIP values of 2 and 15. ``signoff`` runs
 both on the RTL and on the netlists, with coverage and mutants.
 
 The mutants that survive the benches change nothing at the ports of their
-level in any mode:
+level in any mode, with ``test_mode`` at 0 or 1:
 
-=============================================  ==================================================
-survivor                                       reason
-=============================================  ==================================================
-clock gate test enable inverted or stuck at 0  while both enables are low the data path is held
-                                               in synchronous reset, so every register already
-                                               holds its reset value when the clock stops, and
-                                               the registers without a reset are overwritten
-                                               before use once the gate opens; scan shift, the
-                                               only mode that uses the test enable, is covered by
-                                               the scan shift simulation on the netlist
-gate enable without ``reset || live``          after the first data-path reset a zero hold count
-                                               implies an idle data path, so every dropped edge
-                                               is a reset edge on registers already at reset
-hold window of 2 instead of 4 cycles           the data path still takes a reset edge before the
-                                               gate closes
-next calendar entry always available (top)     the arm refuses a calendar that does not fill its
-                                               superframe exactly, so at the top the sequencer
-                                               never runs past ``CAL_LEN``; the partition bench
-                                               swaps in a short calendar with a data run after its
-                                               last entry and catches it there
-=============================================  ==================================================
+=============================================  =======  ==================================================
+survivor                                       level    reason
+=============================================  =======  ==================================================
+clock gate test enable inverted or stuck at 0  both     while both enables are low the data path is held
+                                                        in synchronous reset, so every register already
+                                                        holds its reset value when the clock stops, and
+                                                        the registers without a reset are overwritten
+                                                        before use once the gate opens; scan shift, the
+                                                        only mode that uses the test enable, is covered by
+                                                        the scan shift simulation on the netlist
+gate enable without ``reset || live``          txf_sc   after the first data-path reset a zero hold count
+                                                        implies an idle data path, so every dropped edge
+                                                        is a reset edge on registers already at reset;
+                                                        before it the hold count is zero only from a start
+                                                        of zeros, where the two bank flags of the
+                                                        interleaver, whose reset value is 1, start at 0
+                                                        and the write and read sides both begin in the
+                                                        other bank
+hold window of 2 instead of 4 cycles           txf_sc   the data path still takes a reset edge before the
+                                                        gate closes
+next calendar entry always available           txf_top  the arm refuses a calendar that does not fill its
+                                                        superframe exactly, so at the top the sequencer
+                                                        never runs past ``CAL_LEN``; the partition bench
+                                                        swaps in a short calendar with a data run after its
+                                                        last entry and catches it there
+=============================================  =======  ==================================================
+
+The mutants of the first three rows show only in the gate's enable and the
+gated clock inside the partition. A bench check that compares the rising edges
+of the gated clock in every cycle with the rule of Interface, Enable and clock
+gating, with a run that holds ``test_mode`` at 1, catches each of them on a copy
+of the RTL with the mutant made by hand. It cannot stand in the benches,
+because ``signoff`` fails a bench that reaches inside the design, and its
+mutants check simulates a flattened copy of the design in which these nets have
+no names. From a random start the gate enable without ``reset || live`` also
+shows at the pins, because the output register then keeps its start value
+through the reset, but only when the hold count starts at zero. The mutants
+check starts its runs from all ones, where the hold count is 7 and the first
+reset edge reaches the data path.
 
 The project's own scripts cover what ``signoff`` does not measure:
 

@@ -98,8 +98,10 @@ Open (rows of `signoff/pending` where they are misses of a check):
 - Mutants: at the top, a datapath clock gate's test enable stuck at 0 and the sequencer's next
   calendar entry always available, which no calendar that the arm accepts reaches from the top's
   ports (the partition bench now catches it); at the partition, three clock-gate conditions that
-  change only clock edges reaching registers already at their reset values. Their reasons are in
-  runs/txf_top_mutants_1.rst, and none has a new test.
+  change only clock edges reaching registers already at their reset values. A bench check of the
+  gated clock catches the clock-gate ones on hand-made copies, but signoff refuses a bench that
+  reads inside the design and cannot build one in its mutants check, so none has a new test
+  (runs/txf_top_mutants_2.rst).
 
 The figures in the table come from the runs it names, at commits 43792ab and dc131fe (txf_top global
 route) and 4716b98 (txf_sc and txf_sc_eco).

@@ -55,3 +55,5 @@ txf_sc_eco_bench_1,txf_sc_eco,bench (patched RTL),,,,,,,,15 of 15 runs pass afte
 txf_sc_eco_1,txf_sc_eco,sign-off (whole),0.02853,0.0,0.00989,,0,1920.2,b2336af,SIGNOFF PASS 29 checks; 131 register inputs changed by proof; 374 new cells 25 spares 17 buffers; none moved or removed; 1075 nets rerouted
 txf_sc_signoff_7,txf_sc,whole signoff run (74 um outline),0.0343,0.0,0.0095,0,0,1874.9,4716b98,SIGNOFF PASS: 28 checks in 642 s; record written; IR 0.79%; channels 11.90 um
 txf_sc_eco_2,txf_sc_eco,whole signoff run (ECO on the partition of 4716b98),0.0330,0.0,0.0093,,0,1915.0,4716b98,SIGNOFF PASS: 29 checks in 875 s; 374 new cells, 25 spares, 17 buffers; no net renamed
+txf_top_mutants_2,both,function checks (lock design bench mutants),,,,,,,19e6725,txf_top 29 of 30 and 19 of 20; txf_sc 27 of 30 and 18 of 20 by its own bench (28 and 19 with the partition bench); before and after alike; benches unchanged
+txf_sc_gate_probe_1,txf_sc,bench (copy with a gated-clock check),,,,,,,19e6725,check of gclk against the gate rule fails on all four hand-made clock-gate mutants and passes on the design; signoff fails it (bench/inside; mutants bench does not build); not committed

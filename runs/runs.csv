@@ -60,3 +60,5 @@ txf_top_grt_9b,txf_top,global route (probe),-0.1210,-13.805,-0.0728,0,,5461.7,19
 txf_top_grt_9c,txf_top,global route (probe),-0.2394,-19.493,0.0092,0,,5471.1,19e6725,as 9b with the trunk's rule kept and the core reset synchronizer at the middle
 txf_top_grt_9d,txf_top,global route,-0.0397,-0.810,-0.0699,0,,5464.5,19e6725,as 9c with core reset column taps and a second setup pass; the flow from 19e6725
 txf_top_grt_9e,txf_top,global route (probe),,,,,,,19e6725,as 9d with a 25 um band; GRT-0273 restarts with overflow; stopped after 26 min
+txf_top_mutants_2,both,function checks (lock design bench mutants),,,,,,,19e6725,txf_top 29 of 30 and 19 of 20; txf_sc 27 of 30 and 18 of 20 by its own bench (28 and 19 with the partition bench); before and after alike; benches unchanged
+txf_sc_gate_probe_1,txf_sc,bench (copy with a gated-clock check),,,,,,,19e6725,check of gclk against the gate rule fails on all four hand-made clock-gate mutants and passes on the design; signoff fails it (bench/inside; mutants bench does not build); not committed

@@ -192,15 +192,15 @@ $(TOP)/8_route.odb: $(TOP)/8_route.sum $(TOP)/8_grt.odb
 
 # repair on the routed top's own extraction, with the changed nets routed again
 $(TOP)/8_eco.sum: $(TOP)/8_route.sum FORCE
-	@$(call stage_sum,$< flow/txf_top/eco.tcl flow/txf_top/eco_hold.tcl flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS))
+	@$(call stage_sum,$< flow/txf_top/eco.tcl flow/txf_top/eco_repair.tcl flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS))
 
 $(TOP)/8_eco.odb: $(TOP)/8_eco.sum $(TOP)/8_route.odb
 	@echo "txf_top 8_eco"
 	@$(call run_stage,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/txf_top/eco.tcl,$(TOP)/8_eco.log)
 	@cat $(TOP)/reports/8_eco_before.rpt $(TOP)/reports/8_eco_swap.rpt
-	@$(call run_stage,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/txf_top/eco_hold.tcl,$(TOP)/8_eco_hold.log)
-	@cat $(TOP)/reports/8_hold_before.rpt $(TOP)/reports/8_eco.rpt
-	@grep "Number of violations" $(TOP)/8_eco_hold.log | tail -1
+	@$(call run_stage,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/txf_top/eco_repair.tcl,$(TOP)/8_eco_repair.log)
+	@cat $(TOP)/reports/8_repair_before.rpt $(TOP)/reports/8_eco.rpt
+	@grep "Number of violations" $(TOP)/8_eco_repair.log | tail -1
 
 $(TOP)/9_final.sum: $(TOP)/8_eco.sum FORCE
 	@$(call stage_sum,$< flow/txf_top/final.tcl flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl flow/txf_top/gds.py $(SC)/9_final.sum,$(TOP_ENV) SC_VIEW_LEF=$(TOP_SC_VIEW_LEF))

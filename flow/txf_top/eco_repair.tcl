@@ -1,0 +1,180 @@
+source flow/corners.tcl
+source flow/txf_top/stage_report.tcl
+source flow/txf_top/partitions.tcl
+load_stage 8_eco_swap.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Repair with new cells on the routed top's own extraction. The threshold swaps of the first step
+# change no wire, so the extraction made before them still holds. A new net has no extracted
+# parasitics and counts as no wire, which the margins cover.
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/8_eco_before.spef
+}
+top_stage_report 8_repair_before
+
+# the routers see the top as the global-route and detailed-route stages did
+set_routing_layers -signal M2-M7 -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.05
+obstruct_partition_m5
+global_route -start_incremental
+
+set known [dict create]
+foreach inst [$block getInsts] {
+  dict set known $inst [[$inst getMaster] getName]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [llength [$net getITerms]]
+}
+
+# setup
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -max_buffer_percent 2
+
+# hold
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+
+# Hold repair leaves the lane inputs into the lane registers (RSZ-0064): a lane_valid also feeds
+# the word gates, whose setup is short, and a word register's pin takes both the lane data and the
+# lane_valid. A delay cell goes on the latest pin of the failing path whose own setup at SS has
+# room for it, and delays that pin alone: the largest of the four whose delay at SS (about 90, 67,
+# 50 and 35 ps at 1.5 fF) leaves 25 ps or more of that room.
+set hold_cells {HB4xp67_ASAP7_75t_R 130 HB3xp67_ASAP7_75t_R 100 HB2xp67_ASAP7_75t_R 80 HB1xp67_ASAP7_75t_R 60}
+set delay_cells 0
+for {set round 0} {$round < 6} {incr round} {
+  # the paths first: a slack query drops the path ends of the last search
+  set paths {}
+  foreach scene {ff ss} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 -slack_max 10] {
+      lappend paths [lreverse [[$path_end path] pins]]
+    }
+  }
+  set endpoints [llength $paths]
+  set targets [dict create]
+  foreach path $paths {
+    foreach pin $path {
+      if {[get_property $pin direction] ne "input" || [string match */CLK [get_full_name $pin]]
+          || [sta::sta_to_db_pin $pin] eq "NULL"} {
+        continue
+      }
+      set setup_slack [get_property $pin slack_max]
+      set chosen ""
+      foreach {cell room} $hold_cells {
+        if {$setup_slack ne "" && $setup_slack >= $room} {
+          set chosen $cell
+          break
+        }
+      }
+      if {$chosen ne ""} {
+        dict set targets [get_full_name $pin] [list $pin $chosen]
+        break
+      }
+    }
+  }
+  dict for {name target} $targets {
+    lassign $target pin hold_cell
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_hold_delay -net_name eco_hold_delay_net
+  }
+  incr delay_cells [dict size $targets]
+  puts [format "delay round %d: %d paths under 10 ps of hold, %d delay cells" $round $endpoints [dict size $targets]]
+  if {[dict size $targets] == 0} {
+    break
+  }
+}
+set_dont_use $::env(DONT_USE)
+
+# only the new and resized cells are legalized
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $known $inst] && [dict get $known $inst] eq [[$inst getMaster] getName]} {
+    dict set statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+global_connect
+top_stage_report 8_repair_placed
+
+# nets that gained or lost a pin, or whose cells were resized, are routed again whole
+set added [expr {[llength [$block getInsts]] - [dict size $known]}]
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+# The detailed router stopped 6 minutes in on a register's scan enable beside a new delay cell
+# (DRT-1231, no access point), a net that the repair did not touch. Every net of a cell within a
+# site row and 1 um of a new or resized cell is routed again whole.
+set changed {}
+foreach inst [$block getInsts] {
+  if {![dict exists $known $inst] || [dict get $known $inst] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set bin [expr {5 * $dbu}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set b [expr {[$box xMin] / $bin}]} {$b <= [$box xMax] / $bin} {incr b} {
+    dict lappend bins $b $inst
+  }
+}
+set reach [expr {$dbu}]
+set row_reach [expr {$dbu * 3 / 10}]
+set neighbours [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - $row_reach}]
+  set y1 [expr {[$box yMax] + $row_reach}]
+  for {set b [expr {$x0 / $bin}]} {$b <= $x1 / $bin} {incr b} {
+    if {![dict exists $bins $b]} {
+      continue
+    }
+    foreach other [dict get $bins $b] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+        dict set neighbours $other 1
+      }
+    }
+  }
+}
+set cleared 0
+foreach inst [dict keys $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+}
+puts "nets beside the [llength $changed] new and resized cells routed again: $cleared"
+
+global_route -end_incremental -congestion_report_file $out/reports/8_eco_congestion.rpt
+set report [open $out/reports/8_eco.rpt w]
+puts $report "cells added $added (of them $delay_cells delay cells at register inputs), nets routed again $rerouted"
+close $report
+puts "cells added $added (of them $delay_cells delay cells at register inputs), nets routed again $rerouted"
+
+detailed_route -output_drc $out/reports/8_eco_drc.rpt -droute_end_iter 20 -verbose 1
+unobstruct_partition_m5
+write_db $out/8_eco.odb

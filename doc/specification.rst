@@ -405,7 +405,10 @@ above the partitions' north edge. From the middle a one-dimensional tree of 2,
 4 and 8 taps, built the same way, reaches a tap above each partition. The
 partitions stand at equal pitch, so each level's wires are equal and the taps
 arrive together on the placement estimate. The trunk and tree, 32 nets, are
-routed on M4 to M7 at double width and spacing in detailed routing.
+routed on M4 to M7 at double spacing, and at double width on M6 and M7 only:
+at double width on M4 and M5 the router left shapes that are not rectangles
+(runs/txf_top_route_4.rst). Where M6 runs vertically for a short jog, double
+width still breaks the kit's M6.W.3 rule (runs/txf_top_signoff_3.rst).
 
 Each tap drives its partition's clock pin and the local tree of its column of
 the band. The local tree is built by the tree builder below a head buffer,

@@ -62,3 +62,6 @@ txf_top_grt_9d,txf_top,global route,-0.0397,-0.810,-0.0699,0,,5464.5,19e6725,as 
 txf_top_grt_9e,txf_top,global route (probe),,,,,,,19e6725,as 9d with a 25 um band; GRT-0273 restarts with overflow; stopped after 26 min
 txf_top_mutants_2,both,function checks (lock design bench mutants),,,,,,,19e6725,txf_top 29 of 30 and 19 of 20; txf_sc 27 of 30 and 18 of 20 by its own bench (28 and 19 with the partition bench); before and after alike; benches unchanged
 txf_sc_gate_probe_1,txf_sc,bench (copy with a gated-clock check),,,,,,,19e6725,check of gclk against the gate rule fails on all four hand-made clock-gate mutants and passes on the design; signoff fails it (bench/inside; mutants bench does not build); not committed
+txf_top_signoff_3,txf_top,whole signoff run (revised floorplan),0.0101,0.0,-0.0031,0,7,5472.6,7882922,SIGNOFF FAIL: 23 passed; hold -3.1 ps FF on 19 lane inputs; 1772 slews at SS; 1 M6 spacing; 6 M6.W.3; clocks and LVS pass; 37 min
+txf_top_flat_1,both,flat timing (revised floorplan),0.0099,0.0,-0.0052,,,,7882922,func and shift at SS and FF; hold at FF -5.2 ps func and -4.1 ps shift on the lane inputs
+txf_top_route_4,txf_top,detailed route and ECO,0.0056,0.0,0.0090,0,0,5472.6,7882922,router 0 violations in 8 iterations with the trunk's double width on M6 and M7 only; ECO 592 LVT swaps and 99 new cells (82 delay cells); flow's own final extraction

@@ -35,17 +35,17 @@ txf_top,bench_latency_cycles,138
 txf_top,bench_sc_line_gbps,128
 txf_top,bench_window_end_ns,21367.5
 txf_top,bench_window_start_ns,8683
-txf_top,cell_area_um2,4383.65
-txf_top,core_area_um2,63138
-txf_top,die_area_um2,64420.9
+txf_top,cell_area_um2,5472.65
+txf_top,core_area_um2,81210.3
+txf_top,die_area_um2,82726.9
 txf_top,excepted_endpoints,566
 txf_top,exceptions,12
-txf_top,hold_slack_ns,-0.113725
+txf_top,hold_slack_ns,-0.003054
 txf_top,latency_spread_cycles,0
 txf_top,max_delays_ns,1
 txf_top,period_ns,1
-txf_top,power_mw,346.133
-txf_top,setup_slack_ns,-0.440204
-txf_top,synth_cells,17545
-txf_top,timed_endpoints,27930
-txf_top,wire_length_um,1.06111e+06
+txf_top,power_mw,348.041
+txf_top,setup_slack_ns,0.010146
+txf_top,synth_cells,18154
+txf_top,timed_endpoints,29062
+txf_top,wire_length_um,810998

@@ -10,7 +10,7 @@ crossbar, the superframe controller and the register file.
 
 ![txf_sc, routed](doc/images/txf_sc_routed.png)
 
-![txf_top, placed: partitions outlined, the north band and channel repeaters coloured by unit](doc/images/txf_top_placed.png)
+![txf_top, routed: partitions outlined, the north band, channel repeaters and clock tree coloured by unit](doc/images/txf_top_routed.png)
 
 The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst`,
 `doc/integration.rst`). Runs and their records are in `runs/`.
@@ -18,22 +18,23 @@ The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`, `d
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been made. The RTL is frozen at commit 0a18909;
-the late change is a patch in `eco/` applied to a copy. The partition and its late-change ECO sign off;
-the top, on the revised floorplan of the specification (Floorplan), has reached global and detailed
-routing but not sign-off.
+the late change is a patch in `eco/` applied to a copy. The partition and its late-change ECO sign off.
+The top, on the floorplan of the specification (Floorplan, Strip), now routes without violations and
+misses sign-off by a few picoseconds of hold, by slews, by one spacing and by six M6 width markers.
 
 - **txf_sc: SIGNOFF PASS**, 28 checks, at commit 4716b98 (runs/txf_sc_signoff_7.rst).
 - **txf_sc_eco: SIGNOFF PASS**, 29 checks, the late change as an ECO on the routed partition of commit
   4716b98 (runs/txf_sc_eco_1.rst, second run).
-- **txf_top: not signed off.** The last whole run is runs/txf_top_signoff_2.rst, on the first
-  floorplan. The revised floorplan's global route at commit 43792ab reads setup -282.4 ps at SS,
-  hold -78.9 ps at FF and 1,412 gcells of overflow (runs/txf_top_grt_8.rst). A clean-checkout run of
-  `make signoff` was started at commit dc131fe, on the variant before the last one; it built the
-  partition, its views and the top through global route, and its detailed route had 3,504
-  violations after twelve of twenty iterations when the session ended. It has not finished, so it has no
-  record in `runs/` beyond these figures.
-- **txf_top_eco and flat timing with the ECO partition: not run**, since no routed top of the revised
-  floorplan exists.
+- **txf_top: SIGNOFF FAIL** at commit 7882922, the first whole run on the revised floorplan
+  (runs/txf_top_signoff_3.rst). Setup passes in every mode and corner, and clocks (port skew), LVS,
+  IR drop, gate simulation and crossings pass. Misses: hold at FF by 3.1 ps on 19 lane inputs,
+  1,772 slews over 0.32 ns at SS (mostly scan-enable pins), one load 0.19 fF over its limit, one
+  M6 spacing, and six M6.W.3 markers where the clock trunk's double-width M6 turns vertical. The north band is 28 um, so the die is 108 um high against the plan's 102 um
+  (runs/txf_top_grt_9.rst).
+- **Flat timing** of both levels on that top: setup passes, hold at FF misses by 5.2 ps on the same
+  lane inputs.
+- **txf_top_eco: not run.** The clean-checkout `make signoff` of all four levels has not been run on
+  this flow.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -55,12 +56,19 @@ routing but not sign-off.
 | partition insertion delay at SS | 200 ps (specification) | 290 ps mean, 324 ps latest (**miss**) | `make target-insertion` |
 | partition port registers (review R14) | within 10 ps of each other | 17.5 to 21.7 ps (**miss**) | runs/txf_sc_port_clock_1.rst |
 | late change, txf_sc_eco | same limits, frozen cells held | SIGNOFF PASS; setup +33.0 ps, hold +9.3 ps; 374 new cells, 25 spares, none moved | runs/txf_sc_eco_1.rst |
-| top clock to partition pins at SS | at most 400 ps | 472 ps placed, 604 ps at global route (**miss**) | runs/txf_top_grt_8.rst |
-| top port registers to the port target | within 10 ps | within 8 ps at SS and FF, placed | runs/txf_top_grt_8.rst |
-| txf_top global route | no overflow, timing nearly met | 1,412 gcells; setup -282.4 ps at SS, hold -78.9 ps at FF (**miss**) | runs/txf_top_grt_8.rst |
-| longest lane hop | at most four pitches (375 um) | 577 um, `pin_map_write` from partition 0's pin stage (**miss**) | runs/txf_top_grt_8.rst |
-| txf_top floorplan check | every rule | passes on the placed top of commit 43792ab | `make top-floorplan-check` |
-| txf_top setup, hold, skew, electrical, routing, LVS, flat timing | SIGNOFF PASS | last measured on the first floorplan (runs/txf_top_signoff_2.rst); not yet on the revised one (**open**) | `signoff/pending` |
+| top clock to partition pins at SS | at most 400 ps | 491.7 ps mean on the routed top (**miss**) | runs/txf_top_signoff_3.rst |
+| top port registers to the port target | within 10 ps | within 10 ps at SS and FF, placed; port skew passes sign-off | runs/txf_top_signoff_3.rst |
+| txf_top global route | no overflow, timing nearly met | no overflow; setup -39.7 ps at SS, hold -69.9 ps at SS | runs/txf_top_grt_9.rst |
+| txf_top detailed route | no violation | none from the router; one M6 spacing in sign-off (**miss**) | runs/txf_top_route_4.rst, runs/txf_top_signoff_3.rst |
+| longest lane hop | at most four pitches (375 um) | 421.4 um, lane 7's input register to its west station (**miss**) | runs/txf_top_grt_9.rst |
+| die | 765 x 102 um (plan) | 765.990 x 108.000 um (**miss**) | runs/txf_top_grt_9.rst |
+| txf_top floorplan check | every rule | passes on the placed top of commit 7882922 | `make top-floorplan-check` |
+| txf_top setup at SS | 0 ps | passes in func and shift | runs/txf_top_signoff_3.rst |
+| txf_top hold at FF | 0 ps | -3.1 ps on 19 lane inputs (**miss**) | runs/txf_top_signoff_3.rst |
+| txf_top slew and capacitance | within the limits | 1,772 slews over 0.32 ns at SS, one load 0.19 fF over (**miss**) | runs/txf_top_signoff_3.rst |
+| txf_top clocks, LVS, IR drop | pass | pass (IR 1.74% on VDD) | runs/txf_top_signoff_3.rst |
+| txf_top DRC | no class beyond a stock block's | six M6.W.3 markers on the clock trunk (**miss**) | runs/txf_top_signoff_3.rst |
+| flat timing, func and shift at SS and FF | met | setup met; hold at FF -5.2 ps (**miss**) | `make flat-timing` at commit 7882922 |
 | cells, whole design | about 194,000 (estimate) | about 134,000 placed (8 x 12,817 routed + about 31,600) | runs/txf_sc_signoff_7.rst, runs/txf_top_grt_8.rst |
 | SRAMs | 48 | 48 (32 regfiles, 16 parameter macros) | |
 
@@ -81,20 +89,28 @@ Closed:
   middle, a buffer at every port, lane repeaters in the channel columns with a driver at every lane
   and station register, the trunk, taps and local trees of the clock, and the floorplan check that
   holds them.
+- The top's routing: each lane word at one row through every channel, global route without overflow,
+  detailed route without router violations, and a repair stage with new cells on the routed top
+  (runs/txf_top_grt_9.rst, runs/txf_top_route_4.rst). Setup, port skew, LVS and IR drop of the top
+  pass sign-off.
 
 Open (rows of `signoff/pending` where they are misses of a check):
 
-- txf_top sign-off on the revised floorplan. Global route still overflows in the middle of the band
-  (1,412 gcells), where the lane words of the middle channel's 1,016 repeaters meet the trunk and the
-  middle stage, and the lane words four pitches long miss setup by up to 282 ps on its parasitics.
-  The next steps named in runs/txf_top_grt_8.rst have not been run.
-- The top's clock reaches the partition pins at 604 ps on global-route parasitics against 400 ps,
-  and the partition's own insertion is 290 ps mean against 200 ps (`clock_insertion`, `tap_skew`).
+- txf_top sign-off (runs/txf_top_signoff_3.rst): hold at FF -3.1 ps on 19 lane inputs, 1,772 slews
+  at SS and one load over its limit, one M6 spacing to the clock trunk, and six M6.W.3 markers where
+  the trunk's double-width M6 runs vertically. The next run needs slew repair on the routed top's
+  extraction in the ECO stage, a larger hold margin for its delay cells, and a trunk width on M6
+  and M7 that is not an even multiple of the minimum.
+- Flat timing: hold at FF -5.2 ps in func and -4.1 ps in shift on the same lane inputs.
+- The die is 108 um high against the plan's 102 um: a band of 22 or 25 um did not route with the
+  lane words at fixed rows (runs/txf_top_grt_9.rst).
+- The top's clock reaches the partition pins at 491.7 ps against 400 ps, and the partition's own
+  insertion is 290 ps mean against 200 ps (`clock_insertion`, `tap_skew`).
 - The partition's port registers spread over 17.5 to 21.7 ps against the 10 ps of R14.
-- A broadcast hop of 577 um from partition 0's pin stage to the `pin_map_write` registers of
-  partitions 5 to 7, beyond the 375 um reach, seen in the global route's hop report.
-- `make signoff` from a clean checkout has not finished: its top's detailed route outlasted the
-  session. txf_top_eco, flat timing, the hand-off of the top and release 1.0 wait on it.
+- The longest lane hop is 421.4 um, from lane 7's input register to its west station, against the
+  375 um reach.
+- `make signoff` from a clean checkout has not been run on this flow. txf_top_eco, flat timing with
+  the ECO partition, the hand-off of the top and release 1.0 wait on it.
 - Mutants: at the top, a datapath clock gate's test enable stuck at 0 and the sequencer's next
   calendar entry always available, which no calendar that the arm accepts reaches from the top's
   ports (the partition bench now catches it); at the partition, three clock-gate conditions that
@@ -102,9 +118,12 @@ Open (rows of `signoff/pending` where they are misses of a check):
   gated clock catches the clock-gate ones on hand-made copies, but signoff refuses a bench that
   reads inside the design and cannot build one in its mutants check, so none has a new test
   (runs/txf_top_mutants_2.rst).
+- From random starts 2 and 7 the partition bench stops on the gearbox assertion
+  `pop_matches_schedule` at the first clock edge, since it does not hold assertions off before its
+  first reset (runs/txf_top_mutants_2.rst); signoff never runs it from a random start.
 
-The figures in the table come from the runs it names, at commits 43792ab and dc131fe (txf_top global
-route) and 4716b98 (txf_sc and txf_sc_eco).
+The figures in the table come from the runs it names, at commit 7882922 (txf_top), 19e6725 (its
+global route) and 4716b98 (txf_sc and txf_sc_eco).
 
 
 ## Running

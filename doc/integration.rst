@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Blackwater-TXF is delivered as one hard macro, ``txf_top``, a strip of 766.0
-um by 102.1 um that is placed between the FEC encoder to the north and the
+um by 108.0 um that is placed between the FEC encoder to the north and the
 transmit DSP to the south. It contains ``NUM_SC`` = 8 copies of the hardened
 subcarrier partition ``txf_sc``. The macro uses every metal layer, M8 and M9
 for its power mesh, so no chip signal is routed over it.

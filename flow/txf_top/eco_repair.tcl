@@ -29,12 +29,19 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [llength [$net getITerms]]
 }
 
+# slew and load first, since a resized driver or a new buffer changes the paths through it
+source flow/txf_top/eco_slew.tcl
+set eco_slew_count 0
+set slew_message [eco_slew_repair]
+
 # setup
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -max_buffer_percent 2
 
-# hold
+# Hold with 20 ps of margin: with 10 ps the flow's final extraction read +9.0 ps at FF where
+# sign-off read -3.1 ps on the same lane inputs (runs/txf_top_signoff_3.rst).
+set hold_margin 20
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 
 # Hold repair leaves the lane inputs into the lane registers (RSZ-0064): a lane_valid also feeds
 # the word gates, whose setup is short, and a word register's pin takes both the lane data and the
@@ -47,7 +54,7 @@ for {set round 0} {$round < 6} {incr round} {
   # the paths first: a slack query drops the path ends of the last search
   set paths {}
   foreach scene {ff ss} {
-    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 -slack_max 10] {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
       lappend paths [lreverse [[$path_end path] pins]]
     }
   }
@@ -81,7 +88,7 @@ for {set round 0} {$round < 6} {incr round} {
       -buffer_name eco_hold_delay -net_name eco_hold_delay_net
   }
   incr delay_cells [dict size $targets]
-  puts [format "delay round %d: %d paths under 10 ps of hold, %d delay cells" $round $endpoints [dict size $targets]]
+  puts [format "delay round %d: %d paths under %d ps of hold, %d delay cells" $round $endpoints $hold_margin [dict size $targets]]
   if {[dict size $targets] == 0} {
     break
   }
@@ -172,6 +179,7 @@ puts "nets beside the [llength $changed] new and resized cells routed again: $cl
 global_route -end_incremental -congestion_report_file $out/reports/8_eco_congestion.rpt
 set report [open $out/reports/8_eco.rpt w]
 puts $report "cells added $added (of them $delay_cells delay cells at register inputs), nets routed again $rerouted"
+puts $report $slew_message
 close $report
 puts "cells added $added (of them $delay_cells delay cells at register inputs), nets routed again $rerouted"
 

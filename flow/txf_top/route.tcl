@@ -6,12 +6,15 @@ load_stage 8_grt.odb
 source flow/txf_top/partitions.tcl
 obstruct_partition_m5
 
-# The trunk and the tree to the taps at double width on M6 and M7 and double spacing on M4 to M7.
-# At double width on M4 and M5 too, the wire and its via enclosures at the tree's repeaters left
-# 36 shapes that break the kit's rule that every shape be a rectangle (LEF58_RECTONLY), which
-# twenty iterations did not clear (runs/txf_top_route_4.rst).
+# The trunk and the tree to the taps at double spacing on M4 to M7, at the minimum width. The kit's
+# M6 and M7 allow 32, 160, 288, 416 and 544 nm (LEF58_WIDTHTABLE), and its deck flags a wire end
+# whose width is an even multiple of 32 nm (M6.W.3, M7.W.3): at double width the trunk's M6 left
+# six such markers and a 72 nm wide-wire spacing to a signal net that the router did not report
+# (runs/txf_top_signoff_3.rst). At double width on M4 and M5 too, the wire and its via enclosures
+# at the tree's repeaters left 36 shapes that break the kit's rule that every shape be a rectangle
+# (LEF58_RECTONLY), which twenty iterations did not clear (runs/txf_top_route_4.rst).
 set block [ord::get_db_block]
-create_ndr -name clock_trunk_route -width {M6:M7 *2} -spacing {M4:M7 *2}
+create_ndr -name clock_trunk_route -spacing {M4:M7 *2}
 set trunk_list [open $out/reports/7_cts_trunk_nets.rpt]
 foreach name [split [string trim [read $trunk_list]] \n] {
   [$block findNet $name] setNonDefaultRule [$block findNonDefaultRule clock_trunk_route]

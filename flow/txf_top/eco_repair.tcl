@@ -37,11 +37,14 @@ set slew_message [eco_slew_repair]
 # setup
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -max_buffer_percent 2
 
-# Hold with 20 ps of margin: with 10 ps the flow's final extraction read +9.0 ps at FF where
-# sign-off read -3.1 ps on the same lane inputs (runs/txf_top_signoff_3.rst).
-set hold_margin 20
+# Hold at 10 ps of margin, and at 20 ps on paths from the input ports. With 10 ps everywhere the
+# flow's final extraction read +9.0 ps at FF where sign-off read -3.1 ps, on lane inputs only
+# (runs/txf_top_signoff_3.rst). With 20 ps everywhere, 2,029 endpoints were under the margin and
+# the repair stopped at its buffer limit after 804 buffers (RSZ-0060).
+set hold_margin 10
+set port_hold_margin 20
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
 # Hold repair leaves the lane inputs into the lane registers (RSZ-0064): a lane_valid also feeds
 # the word gates, whose setup is short, and a word register's pin takes both the lane data and the
@@ -54,7 +57,11 @@ for {set round 0} {$round < 6} {incr round} {
   # the paths first: a slack query drops the path ends of the last search
   set paths {}
   foreach scene {ff ss} {
-    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 -endpoint_path_count 1 -slack_max $port_hold_margin] {
+      set from_port [get_property [get_property $path_end startpoint] is_port]
+      if {!$from_port && [sta::time_sta_ui [$path_end slack]] >= $hold_margin} {
+        continue
+      }
       lappend paths [lreverse [[$path_end path] pins]]
     }
   }
@@ -88,7 +95,7 @@ for {set round 0} {$round < 6} {incr round} {
       -buffer_name eco_hold_delay -net_name eco_hold_delay_net
   }
   incr delay_cells [dict size $targets]
-  puts [format "delay round %d: %d paths under %d ps of hold, %d delay cells" $round $endpoints $hold_margin [dict size $targets]]
+  puts [format "delay round %d: %d paths under %d ps of hold (%d from ports), %d delay cells" $round $endpoints $hold_margin $port_hold_margin [dict size $targets]]
   if {[dict size $targets] == 0} {
     break
   }

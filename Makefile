@@ -22,9 +22,18 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS ?= 4
 # SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
+#
+# The partition's two sign-off runs go beside the top's build, and the top's two beside each other;
+# each build runs one stage at a time, so that its stages repeat at their pinned thread counts.
 signoff:
-	$(MAKE) sc-final sc-views top-final handoff sc-eco sc-eco-views top-eco-gds eco-handoff top-eco-handoff
-	$(MAKE) -k signoff-sc signoff-top signoff-eco signoff-scripts eco-scripts flat-timing-eco
+	$(MAKE) sc-final sc-views sc-eco sc-eco-views
+	$(MAKE) -k -j3 signoff-sc signoff-sc-eco signoff-top-build
+	$(MAKE) -k -j2 signoff-top signoff-top-eco
+	$(MAKE) -k signoff-scripts eco-scripts flat-timing-eco
+
+.PHONY: signoff-top-build
+signoff-top-build:
+	$(MAKE) -j1 top-final handoff top-eco-gds eco-handoff top-eco-handoff
 
 .PHONY: signoff-sc signoff-top signoff-scripts
 signoff-sc:

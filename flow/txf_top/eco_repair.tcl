@@ -18,7 +18,6 @@ set_routing_layers -signal M2-M7 -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.05
 obstruct_partition_m5
-global_route -start_incremental
 
 set known [dict create]
 foreach inst [$block getInsts] {
@@ -118,77 +117,35 @@ check_placement -verbose
 global_connect
 top_stage_report 8_repair_placed
 
-# nets that gained or lost a pin, or whose cells were resized, are routed again whole
+# Every signal net is routed again, global route included, as in the global-route and
+# detailed-route stages. With only the changed nets and those of every cell within a row and 1 um
+# of a new or resized cell routed again (16,004 nets beside 1,323 cells), the detailed router
+# stopped in its third iteration on a scan-enable pin without an access point (DRT-1231,
+# u_sf_ctrl.arm_state[4]$_DFF_P_/SE), as it had on a smaller repair before: the wires left in
+# place block the pins of the nets routed again.
 set added [expr {[llength [$block getInsts]] - [dict size $known]}]
-set rerouted 0
+set changed_nets 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    incr changed_nets
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-# The detailed router stopped 6 minutes in on a register's scan enable beside a new delay cell
-# (DRT-1231, no access point), a net that the repair did not touch. Every net of a cell within a
-# site row and 1 um of a new or resized cell is routed again whole.
-set changed {}
-foreach inst [$block getInsts] {
-  if {![dict exists $known $inst] || [dict get $known $inst] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  }
-}
-set bin [expr {5 * $dbu}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  for {set b [expr {[$box xMin] / $bin}]} {$b <= [$box xMax] / $bin} {incr b} {
-    dict lappend bins $b $inst
-  }
-}
-set reach [expr {$dbu}]
-set row_reach [expr {$dbu * 3 / 10}]
-set neighbours [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y0 [expr {[$box yMin] - $row_reach}]
-  set y1 [expr {[$box yMax] + $row_reach}]
-  for {set b [expr {$x0 / $bin}]} {$b <= $x1 / $bin} {incr b} {
-    if {![dict exists $bins $b]} {
-      continue
-    }
-    foreach other [dict get $bins $b] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
-        dict set neighbours $other 1
-      }
-    }
-  }
-}
-set cleared 0
-foreach inst [dict keys $neighbours] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-}
-puts "nets beside the [llength $changed] new and resized cells routed again: $cleared"
-
-global_route -end_incremental -congestion_report_file $out/reports/8_eco_congestion.rpt
+pin_access
+global_route -allow_congestion -congestion_iterations 15 \
+  -congestion_report_file $out/reports/8_eco_congestion.rpt -verbose
 set report [open $out/reports/8_eco.rpt w]
-puts $report "cells added $added (of them $delay_cells delay cells at register inputs), nets routed again $rerouted"
+puts $report "cells added $added (of them $delay_cells delay cells at register inputs), nets changed $changed_nets, nets routed again $rerouted"
 puts $report $slew_message
 close $report
-puts "cells added $added (of them $delay_cells delay cells at register inputs), nets routed again $rerouted"
+puts "cells added $added (of them $delay_cells delay cells at register inputs), nets changed $changed_nets, nets routed again $rerouted"
 
 detailed_route -output_drc $out/reports/8_eco_drc.rpt -droute_end_iter 20 -verbose 1
 unobstruct_partition_m5

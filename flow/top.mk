@@ -151,6 +151,7 @@ top-cts: $(TOP)/7_cts.odb
 top-grt8: $(TOP)/8_grt.odb
 top-route: $(TOP)/8_route.odb
 top-eco: $(TOP)/8_eco.odb
+top-post: $(TOP)/8_post.odb
 top-final: $(TOP)/9_final.gds $(TOP)/9_final.png
 
 # The taps are set from the partition's views and its own routed report of clock arrival.
@@ -202,10 +203,20 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.sum $(TOP)/8_route.odb
 	@cat $(TOP)/reports/8_repair_before.rpt $(TOP)/reports/8_eco.rpt
 	@grep "Number of violations" $(TOP)/8_eco_repair.log | tail -1
 
-$(TOP)/9_final.sum: $(TOP)/8_eco.sum FORCE
+# threshold swaps on the extraction of the repaired and routed top, with no new wire
+$(TOP)/8_post.sum: $(TOP)/8_eco.sum FORCE
+	@$(call stage_sum,$< flow/txf_top/post_swap.tcl flow/txf_top/stage_report.tcl,$(TOP_ENV))
+
+$(TOP)/8_post.odb: $(TOP)/8_post.sum $(TOP)/8_eco.odb
+	@echo "txf_top 8_post"
+	@$(call run_stage,$(TOP_ENV) $(top_openroad) flow/txf_top/post_swap.tcl,$(TOP)/8_post.log)
+	@cat $(TOP)/reports/8_post_before.rpt $(TOP)/reports/8_post.rpt
+	@grep "post swap" $(TOP)/8_post.log
+
+$(TOP)/9_final.sum: $(TOP)/8_post.sum FORCE
 	@$(call stage_sum,$< flow/txf_top/final.tcl flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl flow/txf_top/gds.py $(SC)/9_final.sum,$(TOP_ENV) SC_VIEW_LEF=$(TOP_SC_VIEW_LEF))
 
-$(TOP)/9_final.odb: $(TOP)/9_final.sum $(TOP)/8_eco.odb
+$(TOP)/9_final.odb: $(TOP)/9_final.sum $(TOP)/8_post.odb
 	@echo "txf_top 9_final"
 	@$(call run_stage,$(TOP_ENV) SC_VIEW_LEF=$(TOP_SC_VIEW_LEF) $(top_openroad) flow/txf_top/final.tcl,$(TOP)/9_final.log)
 	@cat $(TOP)/reports/9_final.rpt

@@ -1,11 +1,11 @@
 include = ["signoff/txf_top.limits.toml", "signoff/txf_top.power.toml"]
 design = "designs/txf_top_eco.json"
 
-# the frozen top's own database, with the ECO partition in all eight places; the GDS is the top's
-# layout with the ECO partition's merged in
+# the frozen top's own database (a copy, which [frozen] compares with the signed-off top), with the
+# ECO partition in all eight places; the GDS is the top's layout with the ECO partition's merged in
 [files]
 synth = "build/txf_top/1_synth.v"
-odb = "build/txf_top/9_final.odb"
+odb = "build/txf_top_eco/9_final.odb"
 gds = "build/txf_top_eco/9_final.gds"
 
 [[mode]]

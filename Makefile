@@ -27,9 +27,11 @@ SIGNOFF_ARGS ?=
 # each build runs one stage at a time, so that its stages repeat at their pinned thread counts.
 signoff:
 	$(MAKE) sc-final sc-views sc-eco sc-eco-views
-	$(MAKE) -k -j3 signoff-sc signoff-sc-eco signoff-top-build
-	$(MAKE) -k -j2 signoff-top signoff-top-eco
-	$(MAKE) -k signoff-scripts eco-scripts flat-timing-eco
+	status=0; \
+	$(MAKE) -k -j3 signoff-sc signoff-sc-eco signoff-top-build || status=1; \
+	$(MAKE) -k -j2 signoff-top signoff-top-eco || status=1; \
+	$(MAKE) -k signoff-scripts eco-scripts flat-timing-eco || status=1; \
+	exit $$status
 
 .PHONY: signoff-top-build
 signoff-top-build:

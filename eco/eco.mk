@@ -131,13 +131,7 @@ sc-eco-views: $(SC_ECO)/views/txf_sc.lef
 # the frozen top with the ECO partition's layout in its eight places
 TOP_ECO := build/txf_top_eco
 .PHONY: top-eco-gds
-top-eco-gds: $(TOP_ECO)/9_final.gds $(TOP_ECO)/9_final.odb
-
-# The top's database does not change with the late change: the ECO level's database is the frozen
-# top's, copied, and sign-off's [frozen] check compares it with the top as signed off.
-$(TOP_ECO)/9_final.odb: $(TOP)/9_final.odb
-	@mkdir -p $(TOP_ECO)
-	cp $< $@
+top-eco-gds: $(TOP_ECO)/9_final.gds
 
 $(TOP_ECO)/9_final.gds: $(TOP)/9_final.odb $(SC_ECO)/9_final.gds
 	@mkdir -p $(TOP_ECO)
@@ -175,7 +169,7 @@ signoff-eco:
 signoff-sc-eco:
 	$(SIGNOFF) run signoff/txf_sc_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/txf_sc_eco
 
-signoff-top-eco: $(TOP_ECO)/9_final.odb
+signoff-top-eco:
 	$(SIGNOFF) run signoff/txf_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/txf_top_eco
 
 # the project's own scripts on the ECO partition

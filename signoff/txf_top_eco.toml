@@ -1,11 +1,11 @@
 include = ["signoff/txf_top.limits.toml", "signoff/txf_top.power.toml"]
 design = "designs/txf_top_eco.json"
 
-# the frozen top's own database (a copy, which [frozen] compares with the signed-off top), with the
-# ECO partition in all eight places; the GDS is the top's layout with the ECO partition's merged in
+# the frozen top's own database, with the ECO partition in all eight places; the GDS is the top's
+# layout with the ECO partition's merged in
 [files]
 synth = "build/txf_top/1_synth.v"
-odb = "build/txf_top_eco/9_final.odb"
+odb = "build/txf_top/9_final.odb"
 gds = "build/txf_top_eco/9_final.gds"
 
 [[mode]]
@@ -120,7 +120,10 @@ reason = "answer of the core side, held while ack is high and taken by the APB s
 # Nothing of the top changes: the ECO partition keeps the frozen partition's outline and pins, so
 # the top's database is read as signed off and only the partition's views and layout are new.
 [frozen]
-start = "build/txf_top/9_final.odb"
+# The top's database itself is the level's database, and signoff will not compare a layout with
+# itself ("frozen.start is the final layout itself", also with a copy of it): the start is the
+# signed-off top's DEF, which the top's final stage writes from that database.
+start = "build/txf_top/9_final.def"
 keep = ["netlist", "placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 reason = "the late change is made inside the partition alone, so every cell, wire, via and pin of the top stays as it was signed off"

@@ -405,10 +405,12 @@ above the partitions' north edge. From the middle a one-dimensional tree of 2,
 4 and 8 taps, built the same way, reaches a tap above each partition. The
 partitions stand at equal pitch, so each level's wires are equal and the taps
 arrive together on the placement estimate. The trunk and tree, 32 nets, are
-routed on M4 to M7 at double spacing, and at double width on M6 and M7 only:
-at double width on M4 and M5 the router left shapes that are not rectangles
-(runs/txf_top_route_4.rst). Where M6 runs vertically for a short jog, double
-width still breaks the kit's M6.W.3 rule (runs/txf_top_signoff_3.rst).
+routed on M4 to M7 at double spacing and the minimum width. The kit allows
+only 32, 160, 288, 416 and 544 nm on M6 and M7, and its deck flags a wire end
+whose width is an even multiple of 32 nm (M6.W.3, M7.W.3): at double width on
+M6 and M7 the trunk left six such markers and one wide-wire spacing to a
+signal (runs/txf_top_signoff_3.rst), and at double width on M4 and M5 the
+router left shapes that are not rectangles (runs/txf_top_route_4.rst).
 
 Each tap drives its partition's clock pin and the local tree of its column of
 the band. The local tree is built by the tree builder below a head buffer,
@@ -422,7 +424,7 @@ with a chain of their own. The chains are set at SS and checked at FF.
 =========================================  ==========  ===============
 budget at SS                               limit       measured
 =========================================  ==========  ===============
-``clk_core`` port to partition pins        400 ps      474 ps, 492 ps
+``clk_core`` port to partition pins        400 ps      474 ps, 487 ps
 partition pin to its registers             200 ps      300 ps mean
 top registers to their partition's mean    20 ps       within 9 ps
 top port registers to the port target      10 ps       within 8 ps
@@ -430,8 +432,8 @@ partition port registers to each other     10 ps       21.7 ps
 =========================================  ==========  ===============
 
 The first figure of the top's rows is read on the placement estimate after
-the tree, the second on global-route parasitics with the trunk's double width
-and spacing kept (runs/txf_top_grt_9.rst, variant D). The partition's figures come from its routed database
+the tree, the second on the flow's extraction of the routed top, with the
+trunk at the minimum width and double spacing (runs/release_1.rst). The partition's figures come from its routed database
 (runs/txf_sc_port_clock_1.rst). The partition pins miss their budget because
 the wire from the west end to the farthest tap is about 720 um, and on M4 to
 M7 at default width a repeater stage of 50 um takes 28 to 35 ps at SS.

@@ -65,3 +65,9 @@ txf_sc_gate_probe_1,txf_sc,bench (copy with a gated-clock check),,,,,,,19e6725,c
 txf_top_signoff_3,txf_top,whole signoff run (revised floorplan),0.0101,0.0,-0.0031,0,7,5472.6,7882922,SIGNOFF FAIL: 23 passed; hold -3.1 ps FF on 19 lane inputs; 1772 slews at SS; 1 M6 spacing; 6 M6.W.3; clocks and LVS pass; 37 min
 txf_top_flat_1,both,flat timing (revised floorplan),0.0099,0.0,-0.0052,,,,7882922,func and shift at SS and FF; hold at FF -5.2 ps func and -4.1 ps shift on the lane inputs
 txf_top_route_4,txf_top,detailed route and ECO,0.0056,0.0,0.0090,0,0,5472.6,7882922,router 0 violations in 8 iterations with the trunk's double width on M6 and M7 only; ECO 592 LVT swaps and 99 new cells (82 delay cells); flow's own final extraction
+txf_top_route_5a,txf_top,clean-checkout make signoff (stopped in the ECO stage),,,,0,0,,f2556ea,trunk at minimum width; detailed route 0 violations in 8 iterations (36.6 min); ECO hold repair at 20 ps stopped at RSZ-0060 after 804 buffers; run stopped after 68 min
+txf_top_route_5b,txf_top,ECO stage alone on route_5a's routed top,0.0039,0.0,0.0104,,,5579.8,b225e24,hold at 10 ps and delay cells at 20 ps from ports; 1001 new cells; partial reroute of 16004 nets stopped at DRT-1231 on a scan-enable pin; figures placed with new nets at no wire
+release_1,all four,clean-checkout make signoff SIGNOFF_ARGS=--record,-0.0702,-0.4716,0.0019,0,0,5582.8,a928665,2 h 56 min; txf_sc and txf_sc_eco SIGNOFF PASS; txf_top FAIL (setup -70.2 ps on 8 lane_valid[4] endpoints; 83 slews at SS); txf_top_eco FAIL (same; frozen start was the level's own database); routing and DRC clean; scripts step run after on the same build
+txf_top_flat_2,both,flat timing (release_1 build),-0.0667,-0.4478,0.0011,,,,a928665,func setup at SS -66.7 ps on the lane_valid[4] paths; hold +1.1 ps FF; with the ECO partition -66.9 ps and +1.4 ps
+txf_top_signoff_4,txf_top,whole signoff run with the threshold-swap stage (release_1 build from 8_post on),0.0184,0.0,0.0002,0,0,5582.8,5269aaf,21 cells to LVT; slack passes; electrical open (83 slews); txf_top_eco levels failed on the partition GDS rebuilt in the copied build; not a clean checkout
+txf_top_flat_3,both,flat timing (txf_top_signoff_4 build),0.0180,0.0,-0.0009,,,,5269aaf,setup +18.0 ps; hold at FF -0.9 ps func on one endpoint and -0.3 ps shift

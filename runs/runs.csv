@@ -71,3 +71,4 @@ release_1,all four,clean-checkout make signoff SIGNOFF_ARGS=--record,-0.0702,-0.
 txf_top_flat_2,both,flat timing (release_1 build),-0.0667,-0.4478,0.0011,,,,a928665,func setup at SS -66.7 ps on the lane_valid[4] paths; hold +1.1 ps FF; with the ECO partition -66.9 ps and +1.4 ps
 txf_top_signoff_4,txf_top,whole signoff run with the threshold-swap stage (release_1 build from 8_post on),0.0184,0.0,0.0002,0,0,5582.8,5269aaf,21 cells to LVT; slack passes; electrical open (83 slews); txf_top_eco levels failed on the partition GDS rebuilt in the copied build; not a clean checkout
 txf_top_flat_3,both,flat timing (txf_top_signoff_4 build),0.0180,0.0,-0.0009,,,,5269aaf,setup +18.0 ps; hold at FF -0.9 ps func on one endpoint and -0.3 ps shift
+txf_top_flat_eco_3,both,flat timing with the ECO partition (txf_top_signoff_4 build),0.0179,0.0,-0.00001,,,,5269aaf,setup +17.9 ps; hold at FF -0.01 ps func and +0.3 ps shift

@@ -49,5 +49,5 @@ Flat timing
 
 ``make flat-timing`` on this build: setup +18.0 ps at SS in func; hold at FF -0.9 ps in func on one
 endpoint (TNS -0.9 ps) and -0.3 ps in shift (**miss**), 1.1 ps worse than the top's sign-off
-through the partition's views (+0.2 ps). ``make flat-timing-eco`` had not ended when this record
-was written.
+through the partition's views (+0.2 ps). ``make flat-timing-eco`` (the ECO partition in all eight
+places): setup +17.9 ps at SS; hold at FF -0.01 ps in func (**miss**) and +0.3 ps in shift.

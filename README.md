@@ -41,7 +41,8 @@ copy.
   run after `make signoff` stopped): setup at SS
   -66.7 ps on the same paths, 3.5 ps from the top's own sign-off; hold passes (+1.1 ps at FF).
   With the threshold-swap stage (runs/txf_top_signoff_4.rst): setup +18.0 ps, hold at FF -0.9 ps in
-  func on one endpoint and -0.3 ps in shift, 1.1 ps worse than the top's sign-off through the views.
+  func on one endpoint and -0.3 ps in shift, 1.1 ps worse than the top's sign-off through the views;
+  with the ECO partition (`make flat-timing-eco`) setup +17.9 ps and hold -0.01 ps in func.
 
 | target | limit | measured | run |
 |---|---|---|---|

@@ -191,9 +191,10 @@ $(TOP)/8_route.odb: $(TOP)/8_route.sum $(TOP)/8_grt.odb
 	@$(call run_stage,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/txf_top/route.tcl,$(TOP)/8_route.log)
 	@grep "Number of violations" $(TOP)/8_route.log | tail -1
 
-# repair on the routed top's own extraction, with the changed nets routed again
+# repair on the routed top's own extraction, a second slew pass on a global route, and every net
+# routed again
 $(TOP)/8_eco.sum: $(TOP)/8_route.sum FORCE
-	@$(call stage_sum,$< flow/txf_top/eco.tcl flow/txf_top/eco_repair.tcl flow/txf_top/eco_slew.tcl flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS))
+	@$(call stage_sum,$< flow/txf_top/eco.tcl flow/txf_top/eco_repair.tcl flow/txf_top/eco_slew.tcl flow/txf_top/eco_slew_grt.tcl flow/txf_top/eco_route.tcl flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS))
 
 $(TOP)/8_eco.odb: $(TOP)/8_eco.sum $(TOP)/8_route.odb
 	@echo "txf_top 8_eco"
@@ -201,7 +202,10 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.sum $(TOP)/8_route.odb
 	@cat $(TOP)/reports/8_eco_before.rpt $(TOP)/reports/8_eco_swap.rpt
 	@$(call run_stage,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/txf_top/eco_repair.tcl,$(TOP)/8_eco_repair.log)
 	@cat $(TOP)/reports/8_repair_before.rpt $(TOP)/reports/8_eco.rpt
-	@grep "Number of violations" $(TOP)/8_eco_repair.log | tail -1
+	@$(call run_stage,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/txf_top/eco_slew_grt.tcl,$(TOP)/8_eco_slew_grt.log)
+	@tail -2 $(TOP)/reports/8_eco.rpt
+	@$(call run_stage,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/txf_top/eco_route.tcl,$(TOP)/8_eco_route.log)
+	@grep "Number of violations" $(TOP)/8_eco_route.log | tail -1
 
 # threshold swaps on the extraction of the repaired and routed top, with no new wire
 $(TOP)/8_post.sum: $(TOP)/8_eco.sum FORCE

@@ -36,12 +36,16 @@ set slew_message [eco_slew_repair]
 # setup
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -max_buffer_percent 2
 
-# Hold at 10 ps of margin, and at 20 ps on paths from the input ports. With 10 ps everywhere the
+# Hold at 10 ps of margin, and at 30 ps on paths from the input ports. With 10 ps everywhere the
 # flow's final extraction read +9.0 ps at FF where sign-off read -3.1 ps, on lane inputs only
 # (runs/txf_top_signoff_3.rst). With 20 ps everywhere, 2,029 endpoints were under the margin and
-# the repair stopped at its buffer limit after 804 buffers (RSZ-0060).
+# the repair stopped at its buffer limit after 804 buffers (RSZ-0060). The ports' input delay
+# counts from the register nearest the mean clock arrival: with both corners loaded, as here, that
+# register's clock is 10.4 ps later at FF than the one chosen with FF alone, as sign-off loads it,
+# so a port path reads 10.4 ps more hold here (lane_valid[4], runs/txf_top_signoff_4.rst). At 20
+# ps, sign-off read +1.9 ps.
 set hold_margin 10
-set port_hold_margin 20
+set port_hold_margin 30
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
@@ -102,19 +106,7 @@ for {set round 0} {$round < 6} {incr round} {
 set_dont_use $::env(DONT_USE)
 
 # only the new and resized cells are legalized
-set statuses [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $known $inst] && [dict get $known $inst] eq [[$inst getMaster] getName]} {
-    dict set statuses $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-dict for {inst status} $statuses {
-  $inst setPlacementStatus $status
-}
-check_placement -verbose
-global_connect
+legalize_changed $known
 top_stage_report 8_repair_placed
 
 # Every signal net is routed again, global route included, as in the global-route and
@@ -123,6 +115,14 @@ top_stage_report 8_repair_placed
 # stopped in its third iteration on a scan-enable pin without an access point (DRT-1231,
 # u_sf_ctrl.arm_state[4]$_DFF_P_/SE), as it had on a smaller repair before: the wires left in
 # place block the pins of the nets routed again.
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+
 set added [expr {[llength [$block getInsts]] - [dict size $known]}]
 set changed_nets 0
 foreach net [$block getNets] {
@@ -131,22 +131,11 @@ foreach net [$block getNets] {
     incr changed_nets
   }
 }
-set rerouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-pin_access
-global_route -allow_congestion -congestion_iterations 15 \
-  -congestion_report_file $out/reports/8_eco_congestion.rpt -verbose
 set report [open $out/reports/8_eco.rpt w]
 puts $report "cells added $added (of them $delay_cells delay cells at register inputs), nets changed $changed_nets, nets routed again $rerouted"
 puts $report $slew_message
 close $report
 puts "cells added $added (of them $delay_cells delay cells at register inputs), nets changed $changed_nets, nets routed again $rerouted"
 
-detailed_route -output_drc $out/reports/8_eco_drc.rpt -droute_end_iter 20 -verbose 1
 unobstruct_partition_m5
-write_db $out/8_eco.odb
+write_db $out/8_eco_placed.odb

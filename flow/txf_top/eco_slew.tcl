@@ -9,12 +9,18 @@
 #     the net's pins under the target with the net's own extracted wire;
 #   - where no size does, or the net has more than eco_slew_cluster pins: its pins split into
 #     groups of at most eco_slew_cluster by repeated halving of the group's longer side, and a
-#     BUFx4f at each group's centre that drives that group (a tie cell gets a tie cell of its own
-#     for each group in place of a buffer).
+#     BUFx4f at each group's centre that drives that group;
+#   - a tie net: a tie cell at each pin, the old tie cell keeping the pin nearest to it. In pairs
+#     with the new cell at the pair's centre, the tie of u_apb_reset_core's first stage still
+#     read 0.388 ns at SS, since the pair's pins were far apart (runs/txf_top_signoff_4.rst).
+# The repair runs twice in the ECO stage: on the routed top's extraction before the setup and
+# hold repairs, and on the global route of the repaired top (every net, new ones included) before
+# its detailed route. With the first pass alone, aimed at 280 ps, 83 pins were over the limit at
+# SS after the route: nets of the setup and hold repairs and nets whose route had changed.
 # A net into a partition pin alone is left out: the only such net, test_mode, is held constant by
 # case analysis in every mode and has no slew limit to meet in sign-off.
 
-set eco_slew_target 280
+set eco_slew_target 260
 set eco_slew_cluster 10
 set eco_slew_cell BUFx4f_ASAP7_75t_[lindex $::env(VT) 0]
 
@@ -118,18 +124,47 @@ proc eco_slew_centre {iterms} {
   list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
 
+# On global-route parasitics the resizer refuses to insert a buffer once a resize has marked a
+# net's parasitics for estimation again (EST-0104), so there the buffer and its net are made in
+# the database, as the tie cells are; the timer follows the database.
+set eco_slew_by_database 0
+proc eco_slew_buffer_by_database {net group x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::eco_slew_cell]
+  set name eco_slew_buffer_[incr ::eco_slew_count]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType SIGNAL
+  [$inst findITerm A] connect $net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$inst findITerm Y] connect $new_net
+}
+
 proc eco_slew_split {net driver} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   set tie [string match TIE* [[$driver getMaster] getName]]
-  # a tie cell drives too weakly for more than a couple of pins at a distance
-  set groups [eco_slew_groups $loads [expr {$tie ? 2 : $::eco_slew_cluster}]]
+  # a tie cell has no drive to speak of: one pin each, the old tie cell keeping the nearest pin
+  set groups [eco_slew_groups $loads [expr {$tie ? 1 : $::eco_slew_cluster}]]
+  if {$tie} {
+    set origin [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getBBox]
+    set keyed [lmap group $groups {
+      set box [[lindex $group 0] getBBox]
+      list [expr {abs([$box xCenter] - [$origin xCenter]) + abs([$box yCenter] - [$origin yCenter])}] $group
+    }]
+    set groups [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  }
   set made 0
   foreach group $groups {
     lassign [eco_slew_centre $group] x y
     if {$tie} {
-      # a tie cell of its own for the group; the first group keeps the old one
+      # a tie cell of its own for each pin but the nearest
       if {$made == 0} {
         incr made
         continue
@@ -157,21 +192,28 @@ proc eco_slew_split {net driver} {
         set x [expr {($x + [$box xCenter]) / 2}]
         set y [expr {($y + [$box yCenter]) / 2}]
       }
-      insert_buffer -buffer_cell $::eco_slew_cell -net [sta::find_net [$net getName]] -load_pins $pins \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name eco_slew -net_name eco_slew_net
+      if {$::eco_slew_by_database} {
+        eco_slew_buffer_by_database $net $group $x $y
+      } else {
+        insert_buffer -buffer_cell $::eco_slew_cell -net [sta::find_net [$net getName]] -load_pins $pins \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name eco_slew -net_name eco_slew_net
+      }
     }
     incr made
   }
   return [expr {$tie ? $made - 1 : $made}]
 }
 
-proc eco_slew_repair {} {
+proc eco_slew_repair {{target ""} {tag 8_eco_slew}} {
+  if {$target eq ""} {
+    set target $::eco_slew_target
+  }
   set block [ord::get_db_block]
-  set_max_transition $::eco_slew_target [current_design]
+  set_max_transition $target [current_design]
   set violators [dict create]
   foreach scene {ss ff} {
-    set file $::out/reports/8_eco_slew_$scene.rpt
+    set file $::out/reports/${tag}_$scene.rpt
     report_check_types -max_slew -max_capacitance -violators -scenes $scene > $file
     set channel [open $file]
     set text [read $channel]
@@ -219,7 +261,7 @@ proc eco_slew_repair {} {
       foreach master [eco_slew_larger $original] {
         $driver swapMaster $master
         set after [eco_slew_worst $net]
-        if {$after <= $::eco_slew_target} {
+        if {$after <= $target} {
           set fixed 1
           incr resized
           lappend lines [format "%-40s %-28s %3d pins %6.1f ps  resized to %s, %.1f ps" [$net getName] \
@@ -251,13 +293,31 @@ proc eco_slew_repair {} {
         $master_before $loads $before $made [[$driver getMaster] getName]]
     }
   }
-  set channel [open $::out/reports/8_eco_slew.rpt w]
+  set channel [open $::out/reports/$tag.rpt w]
   puts $channel [join $lines \n]
   close $channel
   # the limit is the kit's again
   set_max_transition 320 [current_design]
-  set message [format "slew repair: %d nets over %d ps, %d drivers resized, %d nets split into %d groups, left: %s" \
-    [dict size $violators] $::eco_slew_target $resized $buffered $groups [join $skipped ", "]]
+  set message [format "slew repair (%s): %d nets over %d ps, %d drivers resized, %d nets split into %d groups, left: %s" \
+    $tag [dict size $violators] $target $resized $buffered $groups [join $skipped ", "]]
   puts $message
   return $message
+}
+
+# only the new and resized cells are legalized: the others are locked while the placer runs
+proc legalize_changed {known} {
+  set block [ord::get_db_block]
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $known $inst] && [dict get $known $inst] eq [[$inst getMaster] getName]} {
+      dict set statuses $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+  global_connect
 }

@@ -126,11 +126,16 @@ proc flop_loads {net} {
 set lane_registers [lmap cell [get_cells -of_objects [get_fanout -from [get_ports {lane_data* lane_valid*}] -flat -endpoints_only]] {
   sta::sta_to_db_inst $cell
 }]
-set sources [lsort -unique $lane_registers]
+# by name, so that the cells are made in the same order in every run: sorted by database handle,
+# the order followed the memory addresses, and two clean runs differed after the clock tree
+proc by_name {insts} {
+  lmap entry [lsort -unique -index 0 [lmap inst $insts {list [$inst getName] $inst}]] {lindex $entry 1}
+}
+set sources [by_name $lane_registers]
 foreach register $sources {
   lappend stations {*}[flop_loads [output_net $register]]
 }
-set sources [lsort -unique [concat $sources $stations]]
+set sources [by_name [concat $sources $stations]]
 
 # a strong driver beside every lane and station register: the scan flop's own output drove the
 # wire down the channel to its first repeater with a 560 ps slew (runs/txf_top_grt_8.rst)

@@ -104,7 +104,8 @@ proc lane_port_registers {} {
       }
     }
   }
-  return [lsort -unique $registers]
+  # by name, for the same order in every run (a handle follows the memory address)
+  return [lmap entry [lsort -unique -index 0 [lmap inst $registers {list [$inst getName] $inst}]] {lindex $entry 1}]
 }
 
 proc clock_pin_of {inst} {

@@ -154,7 +154,7 @@ $(ECO_HANDOFF)/txf_sc.gds: $(SC_ECO)/9_final.gds $(SC_ECO)/views/txf_sc.lef
 	cp $(SC_ECO)/9_final.odb $(ECO_HANDOFF)/txf_sc.odb
 	cp $(SC_ECO)/views/txf_sc.lef $(SC_ECO)/views/txf_sc_ss.lib $(SC_ECO)/views/txf_sc_tt.lib $(SC_ECO)/views/txf_sc_ff.lib $(ECO_HANDOFF)/
 	cp $(SC_ECO)/9_final.v $(ECO_HANDOFF)/txf_sc.v
-	cp $(SC_ECO)/9_final.spef $(ECO_HANDOFF)/txf_sc.spef
+	$(foreach corner,ss tt ff,cp $(SC_ECO)/9_final.spef $(ECO_HANDOFF)/txf_sc_$(corner).spef;)
 	cp $(SC_ECO)/views/txf_sc_func.sdc $(SC_ECO)/views/txf_sc_shift.sdc $(ECO_HANDOFF)/
 
 $(TOP_ECO_HANDOFF)/txf_top.gds: $(TOP_ECO)/9_final.gds

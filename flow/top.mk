@@ -254,13 +254,15 @@ top-views: $(TOP)/views/txf_top.lef
 top-handoff: $(TOP_HANDOFF)/txf_top.gds
 handoff: sc-handoff top-handoff
 
-$(TOP_HANDOFF)/txf_top.gds: $(TOP)/9_final.gds $(TOP)/views/txf_top.lef
+$(TOP_HANDOFF)/txf_top.gds: $(TOP)/9_final.gds $(TOP)/views/txf_top.lef $(SC)/views/txf_sc.lef flow/port_budgets.py constraints/txf_sc/clk_core.sdc
 	mkdir -p $(TOP_HANDOFF)
 	cp $(TOP)/9_final.gds $(TOP_HANDOFF)/txf_top.gds
 	cp $(TOP)/views/txf_top.lef $(TOP)/views/txf_top_ss.lib $(TOP)/views/txf_top_tt.lib $(TOP)/views/txf_top_ff.lib $(TOP_HANDOFF)/
 	cp $(TOP)/9_final.v $(TOP_HANDOFF)/txf_top.v
-	cp $(TOP)/9_final.spef $(TOP_HANDOFF)/txf_top.spef
+	$(foreach corner,ss tt ff,cp $(TOP)/9_final.spef $(TOP_HANDOFF)/txf_top_$(corner).spef;)
 	cp $(TOP)/views/txf_top_func.sdc $(TOP)/views/txf_top_shift.sdc $(TOP_HANDOFF)/
+	$(PYTHON) flow/port_budgets.py --lef $(SC)/views/txf_sc.lef --def $(TOP)/9_final.def \
+	  --sdc constraints/txf_sc/clk_core.sdc --macro txf_sc --clock clk_core --out $(TOP_HANDOFF)/txf_sc_port_budgets.csv
 
 # track use across the middle of the strip, by layer of the global route's guides
 .PHONY: top-route-report

@@ -154,5 +154,5 @@ $(HANDOFF)/txf_sc.gds: $(SC)/9_final.gds $(SC)/views/txf_sc.lef
 	cp $(SC)/9_final.gds $(HANDOFF)/txf_sc.gds
 	cp $(SC)/views/txf_sc.lef $(SC)/views/txf_sc_ss.lib $(SC)/views/txf_sc_tt.lib $(SC)/views/txf_sc_ff.lib $(HANDOFF)/
 	cp $(SC)/9_final.v $(HANDOFF)/txf_sc.v
-	cp $(SC)/9_final.spef $(HANDOFF)/txf_sc.spef
+	$(foreach corner,ss tt ff,cp $(SC)/9_final.spef $(HANDOFF)/txf_sc_$(corner).spef;)
 	cp $(SC)/views/txf_sc_func.sdc $(SC)/views/txf_sc_shift.sdc $(HANDOFF)/

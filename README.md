@@ -10,39 +10,33 @@ crossbar, the superframe controller and the register file.
 
 ![txf_sc, routed](doc/images/txf_sc_routed.png)
 
-![txf_top, routed in the clean-checkout run at commit a928665: partitions outlined, the north band (drawn in two halves), channel repeaters and clock tree coloured by unit](doc/images/txf_top_routed.png)
+![txf_top, routed in the clean-checkout run at commit 45f7cd6: partitions outlined, the north band (drawn in two halves), channel repeaters and clock tree coloured by unit](doc/images/txf_top_routed.png)
 
 The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst`,
 `doc/integration.rst`). Runs and their records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made: the clean-checkout
-`make signoff` of all four levels (runs/release_1.rst, commit a928665, 2 h 56 min) signs off the
-partition and its late-change ECO, and misses at the top by setup on eight lane-word registers and
-by 83 slews. The RTL is frozen at commit 0a18909; the late change is a patch in `eco/` applied to a
-copy.
+The design is **not signed off**, and release 1.0 has not been made. The latest clean-checkout
+`make signoff` of all four levels (runs/release_2.rst, commit 45f7cd6, 3 h 2 min) signs off the
+partition and its late-change ECO, and misses at the top by hold at FF on seven endpoints behind
+`lane_valid[4]` and by 40 slews. The figures below are from that run unless another is named. The
+RTL is frozen at commit 0a18909; the late change is a patch in `eco/` applied to a copy.
 
-- **txf_sc: SIGNOFF PASS**, 28 checks, in the clean-checkout run at commit a928665
-  (runs/release_1.rst); the same figures as runs/txf_sc_signoff_7.rst.
-- **txf_sc_eco: SIGNOFF PASS**, 29 checks, in the same run.
-- **txf_top: SIGNOFF FAIL** in the same run, 25 checks passed. Hold (+1.9 ps at FF), clocks, LVS,
-  IR drop (1.65%), DRC, routing, gate simulation, crossings and mutants pass; the pending rows of
-  routing and DRC had nothing left to hold and are removed. Misses: setup at SS -70.2 ps on eight
-  endpoints from `lane_valid[4]`, where a hold cell that the ECO stage sized at no wire took 204 ps
-  once routed, and 83 pins over the 0.32 ns slew limit at SS (from 1,772).
-- **txf_top with the threshold-swap stage** (commit 5269aaf, the release run's build from its ECO
-  stage on, not a clean checkout; runs/txf_top_signoff_4.rst): setup **+18.4 ps** at SS and hold **+0.2 ps** at FF, so slack passes; electrical (the 83 slews) stays open, and routing, DRC and slack failed only on pending rows that had nothing left to hold, which are removed.
-- **txf_top_eco: SIGNOFF FAIL** in the release run, 27 checks passed: the same setup and slews, and
-  its [frozen] check did not run, since the level's database was the start itself. With the
-  signed-off top's DEF as the start, [frozen] passes 17 of 17 on the release's build
-  (`signoff run --only frozen`, commit 53e77cb). In the run with the threshold-swap stage, txf_top_eco had the same slack as txf_top, and its levels check failed because the partition's late-change GDS had been rebuilt in the copied build (runs/txf_top_signoff_4.rst).
-- **Flat timing** on the release run's build (`make flat-timing`, commit a928665, in the scripts step
-  run after `make signoff` stopped): setup at SS
-  -66.7 ps on the same paths, 3.5 ps from the top's own sign-off; hold passes (+1.1 ps at FF).
-  With the threshold-swap stage (runs/txf_top_signoff_4.rst): setup +18.0 ps, hold at FF -0.9 ps in
-  func on one endpoint and -0.3 ps in shift, 1.1 ps worse than the top's sign-off through the views;
-  with the ECO partition (`make flat-timing-eco`) setup +17.9 ps and hold -0.01 ps in func.
+- **txf_sc: SIGNOFF PASS**, 28 checks (setup +34.3 ps at SS, hold +9.5 ps at FF).
+- **txf_sc_eco: SIGNOFF PASS**, 29 checks (setup +33.0 ps, hold +9.3 ps).
+- **txf_top: SIGNOFF FAIL**, 27 checks passed. Setup passes (+13.4 ps at SS). Clocks, LVS, IR drop
+  (1.75%), DRC, routing, gate simulation, crossings and mutants pass. Misses, listed in
+  `signoff/pending` after three attempts each: hold at FF -9.4 ps on 7 endpoints (`lane_valid[4]`
+  into lane 4's west station, whose register clock comes 130 ps after the ports' reference
+  register), and 40 pins over the 0.32 ns slew limit at SS, worst 0.844 ns, on lane-broadcast nets
+  whose detailed routes run far longer than their global routes.
+- **txf_top_eco: SIGNOFF FAIL**, 28 checks passed, [frozen] among them; the same hold and slews.
+- **Flat timing**: setup +12.9 ps at SS; hold at FF -10.8 ps in func and -9.9 ps in shift on the
+  same paths (-10.3 and -10.1 ps with the ECO partition).
+- The earlier run at commit a928665 (runs/release_1.rst) missed setup by 70.2 ps on the same
+  lane_valid[4] paths and passed hold (+1.9 ps), with 83 slews: the window of those paths is set by
+  the clock skew at lane 4's port registers (`tap_skew`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -61,22 +55,22 @@ copy.
 | partition utilization, routed | 53% +- 2 | 53.0% | `make target-utilization`, runs/release_1.rst |
 | plain channels | at most 12 um | 11.90 um | `make target-channels` |
 | SLVT share | at most 28% of cells | 0% at both levels | `make target-slvt`, runs/release_1.rst |
-| partition insertion delay at SS | 200 ps (specification) | 290 ps mean, 324.4 ps latest (**miss**) | `make target-insertion`, runs/release_1.rst |
+| partition insertion delay at SS | 200 ps (specification) | 324.4 ps latest (**miss**) | `make target-insertion`, runs/release_2.rst |
 | partition port registers (review R14) | within 10 ps of each other | 17.5 to 21.7 ps (**miss**) | runs/txf_sc_port_clock_1.rst |
 | late change, txf_sc_eco | same limits, frozen cells held | SIGNOFF PASS; setup +33.0 ps, hold +9.3 ps; 374 new cells, 25 spares, none moved | runs/release_1.rst, runs/txf_sc_eco_1.rst |
-| top clock to partition pins at SS | at most 400 ps | 486.9 ps mean, 470.7 to 497.1 ps, on the flow's extraction (**miss**) | runs/release_1.rst |
-| top and port registers to their targets at SS and FF | within 20 ps and 10 ps | on the routed top, 6 at SS (port registers of five columns, 725.8 to 769.9 ps against 750.6 +- 10; top registers of one) and 4 at FF (**miss**) | `make targets`, runs/release_1.rst |
+| top clock to partition pins at SS | at most 400 ps | 484.1 to 526.4 ps on the flow's extraction (**miss**) | runs/release_2.rst |
+| top and port registers to their targets at SS and FF | within 20 ps and 10 ps | 24 misses at SS and 6 at FF on the routed top (**miss**) | `make targets`, runs/release_2.rst |
 | txf_top global route | no overflow, timing nearly met | no overflow | runs/txf_top_grt_9.rst, runs/release_1.rst |
 | txf_top detailed route | no violation | 0 after 8 iterations; 0 again after the ECO stage's route; none in sign-off | runs/release_1.rst |
 | longest lane hop | at most four pitches (375 um) | 421.4 um, lane 7's input register to its west station (**miss**) | runs/txf_top_grt_9.rst, runs/release_1.rst |
 | die | 765 x 102 um (plan) | 765.990 x 108.000 um (**miss**) | runs/txf_top_grt_9.rst |
 | txf_top floorplan check | every rule | passes | `make top-floorplan-check`, runs/release_1.rst |
-| txf_top setup at SS | 0 ps | -70.2 ps on 8 endpoints in the release run (**miss**); +18.4 ps with the threshold-swap stage (commit 5269aaf, not a clean checkout) | runs/release_1.rst, runs/txf_top_signoff_4.rst |
-| txf_top hold at FF | 0 ps | +1.9 ps | runs/release_1.rst |
-| txf_top slew and capacitance | within the limits | 83 slews over 0.32 ns at SS, worst 0.423 ns (**miss**); no load over its limit | runs/release_1.rst |
-| txf_top clocks, LVS, IR drop | pass | pass (IR 1.65% on VDD, 1.35% on VSS) | runs/release_1.rst |
-| txf_top DRC and routing | no class beyond a stock block's | none judged (170 of 847 windows), no routing rule broken | runs/release_1.rst |
-| flat timing, func and shift at SS and FF | met | setup -66.7 ps at SS (**miss**), hold +1.1 ps at FF (release run); with the threshold-swap stage setup +18.0 ps and hold at FF -0.9 ps on one endpoint (**miss**) | runs/release_1.rst, runs/txf_top_signoff_4.rst |
+| txf_top setup at SS | 0 ps | +13.4 ps | runs/release_2.rst |
+| txf_top hold at FF | 0 ps | -9.4 ps on 7 endpoints (**miss**) | runs/release_2.rst |
+| txf_top slew and capacitance | within the limits | 40 slews over 0.32 ns at SS, worst 0.844 ns (**miss**); no load over its limit | runs/release_2.rst |
+| txf_top clocks, LVS, IR drop | pass | pass (IR 1.75%) | runs/release_2.rst |
+| txf_top DRC and routing | no class beyond a stock block's | none judged (170 of 847 windows), no routing rule broken | runs/release_2.rst |
+| flat timing, func and shift at SS and FF | met | setup +12.9 ps at SS; hold at FF -10.8 ps in func, -9.9 ps in shift (**miss**) | runs/release_2.rst |
 | cells, whole design | about 194,000 (estimate) | about 136,500 (8 x 12,817 routed + 33,950) | runs/release_1.rst |
 | SRAMs | 48 | 48 (32 regfiles, 16 parameter macros) | |
 
@@ -93,23 +87,23 @@ Closed:
 - The late change: specification, reference model cases, `eco/` patches, the testbench on the patched
   RTL, and the ECO on the routed partition: SIGNOFF PASS in the clean-checkout run.
 - The top's revised floorplan, its global route without overflow and detailed route without
-  violations. In the clean-checkout run the top's hold, clocks, LVS, IR drop, DRC and routing pass
-  sign-off: the trunk's rule at the minimum width (the kit's M6 and M7 allow 32, 160, 288, 416 and
-  544 nm) cleared the six M6.W.3 markers and the spacing, and slew repair and delay cells on the
-  routed top's extraction took the slews from 1,772 to 83 and hold to +1.9 ps (runs/txf_top_route_5.rst).
+  violations. In the clean-checkout run at 45f7cd6 the top's setup, clocks, LVS, IR drop, DRC and
+  routing pass sign-off (runs/release_2.rst).
 - `make handoff` builds GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for
   both levels, and the ECO partition's database and views, in `build/handoff/` (release run).
 
 Open (rows of `signoff/pending` where they are misses of a check):
 
-- Release 1.0: no clean-checkout run has signed off all four levels. The release run at a928665 fails
-  at txf_top and txf_top_eco (runs/release_1.rst). The two fixes after it, the threshold-swap stage
-  (5269aaf) and the [frozen] start (53e77cb), were run on that build only, not from a clean checkout.
-- Slews at the top: 83 pins over 0.32 ns at SS in sign-off (`txf_top:electrical`). The repair aimed
-  at 280 ps on the flow's extraction, which reads these nets 10 to 25% faster than sign-off's, and
-  does not look again after the ECO stage's route.
-- Flat timing with the threshold-swap stage misses hold at FF by 0.9 ps on one endpoint
-  (`flat_timing`). Hold at the top keeps 0.2 ps in sign-off with the threshold-swap stage (runs/txf_top_signoff_4.rst): sign-off reads the top's hold paths 7 to 8 ps worse than the flow's final extraction (+1.9 against +9.3 ps in the release run), so the ECO stage's margins (10 ps, 20 ps from ports) leave little.
+- Release 1.0: no clean-checkout run has signed off all four levels. The second release run at
+  45f7cd6 fails at txf_top and txf_top_eco by hold and slews (runs/release_2.rst).
+- Hold at the top: -9.4 ps at FF on 7 endpoints behind `lane_valid[4]` (`txf_top:slack`), and
+  flat timing -10.8 ps (`flat_timing`). The register's clock comes 130 ps after the ports'
+  reference register, so the path's window is set by the clock skew at lane 4's port registers;
+  three margins of the ECO stage's delay cells have traded this hold against setup on the same
+  paths (runs/release_2.rst).
+- Slews at the top: 40 pins over 0.32 ns at SS (`txf_top:electrical`), after two repair passes in
+  the ECO stage, on lane-broadcast nets whose detailed routes run far longer than their global
+  routes (runs/txf_top_route_6.rst, runs/release_2.rst).
 - The die is 108 um high against the plan's 102 um: a band of 22 or 25 um did not route with the
   lane words at fixed rows (runs/txf_top_grt_9.rst).
 - The top's clock reaches the partition pins at 486.9 ps against 400 ps, and the partition's own
@@ -119,13 +113,10 @@ Open (rows of `signoff/pending` where they are misses of a check):
 - The partition's port registers spread over 17.5 to 21.7 ps against the 10 ps of R14.
 - The longest lane hop is 421.4 um, from lane 7's input register to its west station, against the
   375 um reach.
-- The top's placement does not repeat exactly between two runs at the same thread count:
-  flow/txf_top/place.tcl sorts the lane and station registers by database handle, whose text holds
-  memory addresses (runs/release_1.rst, Repeatability). Sorting by name is the fix; it is not in
-  the flow, since no full run has been made with it.
-- The hand-off has one SPEF for every corner (one set of RC rules serves the slow and the fast
-  corner), and the per-partition port budgets stand in signoff/txf_sc.toml and doc/integration.rst,
-  not as a file of their own in `build/handoff/`.
+- Placement now sorts the lane and station registers by name (commit 45f7cd6); only one full run
+  has been made with it, so repeatability between two runs has not been measured.
+- The hand-off's SPEF files and the port-budget file (commit 60eb97a) came after the release run's
+  commit, and `make handoff` has not been run with them on a full build.
 - Mutants: at the top, a datapath clock gate's test enable stuck at 0 and the sequencer's next
   calendar entry always available, which no calendar that the arm accepts reaches from the top's
   ports (the partition bench now catches it); at the partition, three clock-gate conditions that
@@ -137,8 +128,8 @@ Open (rows of `signoff/pending` where they are misses of a check):
   `pop_matches_schedule` at the first clock edge, since it does not hold assertions off before its
   first reset (runs/txf_top_mutants_2.rst); signoff never runs it from a random start.
 
-The figures in the table come from the runs it names: the clean-checkout run at commit a928665
-(runs/release_1.rst) unless another run is named.
+The figures in the table come from the runs it names: the clean-checkout run at commit 45f7cd6
+(runs/release_2.rst) or, where named, runs/release_1.rst at a928665 and earlier runs.
 
 ## Running
 

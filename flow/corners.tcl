@@ -20,3 +20,21 @@ proc load_stage {odb} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE)
 }
+
+# The port delays count from the register nearest the mean clock arrival (at_mean_arrival), which
+# the SDC finds from the arrivals at the moment it is read, and load_stage reads it before any
+# parasitics. Sign-off reads its extraction first: on the routed top of the second clean-checkout
+# run the flow then read the lane_valid[4] port paths 18.8 ps better in hold at FF and 27.6 ps worse
+# in setup at SS than sign-off did (runs/txf_top_route_7.rst). A stage that times port paths sets
+# its parasitics, reads the SDC again and sets them once more, as sign-off does, since a load that
+# the SDC sets is timed wrongly until the parasitics are set again.
+proc constrain_with {args} {
+  uplevel #0 $args
+  read_sdc $::env(SDC)
+  uplevel #0 $args
+}
+proc read_spef_corners {spef} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}

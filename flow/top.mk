@@ -79,8 +79,8 @@ $(TOP_SC_LEF): $(TOP_SC_VIEW_LEF) flow/txf_top/partition_view.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/txf_top/partition_view.py $< $@ M5
 
-$(TOP)/2_floorplan.sum: $(TOP)/1_synth.sum $(TOP_SDC) $(TOP_SC_LEF) FORCE
-	@$(call stage_sum,$< $(TOP_SDC) $(TOP_SC_LEF) flow/setup.tcl flow/txf_top/partitions.tcl flow/txf_top/floorplan.tcl,$(TOP_ENV))
+$(TOP)/2_floorplan.sum: $(TOP)/1_synth.sum $(TOP_SDC) flow/port_reference.tcl $(TOP_SC_LEF) FORCE
+	@$(call stage_sum,$< $(TOP_SDC) flow/port_reference.tcl $(TOP_SC_LEF) flow/setup.tcl flow/txf_top/partitions.tcl flow/txf_top/floorplan.tcl,$(TOP_ENV))
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum $(TOP)/1_synth.v
 	@echo "$(notdir $@)"

@@ -74,3 +74,4 @@ txf_top_flat_3,both,flat timing (txf_top_signoff_4 build),0.0180,0.0,-0.0009,,,,
 txf_top_flat_eco_3,both,flat timing with the ECO partition (txf_top_signoff_4 build),0.0179,0.0,-0.00001,,,,5269aaf,setup +17.9 ps; hold at FF -0.01 ps func and +0.3 ps shift
 release_2,all four,clean-checkout make signoff SIGNOFF_ARGS=--record,0.0134,0.0,-0.0094,0,0,5601.5,45f7cd6,3 h 2 min; txf_sc and txf_sc_eco SIGNOFF PASS; txf_top and txf_top_eco FAIL (hold at FF -9.4 ps on 7 lane_valid[4] endpoints; 40 slews at SS worst 0.844 ns); routing and DRC clean
 txf_top_flat_4,both,flat timing (release_2 build),0.0129,0.0,-0.0108,,,,45f7cd6,setup +12.9 ps at SS; hold at FF -10.8 ps func and -9.9 ps shift; with the ECO partition -10.3 and -10.1 ps
+txf_top_route_7,txf_top,timing of the release_2 final database read in the flow's sessions,0.0134,0.0,-0.0094,,,,45f7cd6,flow order read lane_valid[4] hold +9.4 ps and setup +46.4 ps; extraction before the SDC and per-corner port delays read -9.4 and +72.8 ps as sign-off

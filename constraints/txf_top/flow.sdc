@@ -1,3 +1,5 @@
+# port delays counted per corner in the flow's two-corner sessions (flow/port_reference.tcl)
+source flow/port_reference.tcl
 source constraints/txf_top/func.sdc
 
 # scan_en and test_mode are freed so that placement and hold repair also see the shift paths

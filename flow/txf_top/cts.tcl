@@ -418,8 +418,7 @@ foreach net [concat $trunk_nets $tree_nets] {
 close $trunk_list
 detailed_placement
 
-read_sdc $::env(SDC)
-estimate_parasitics -placement
+constrain_with estimate_parasitics -placement
 report_clock_latency -scenes ss > $out/reports/7_cts_latency_before_repair.rpt
 set report [open $out/reports/7_cts_taps_before_repair.rpt w]
 foreach corner {ss ff} {

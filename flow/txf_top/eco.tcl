@@ -7,9 +7,7 @@ set block [ord::get_db_block]
 proc extract_and_read {name} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::out/$name.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $::out/$name.spef
-  }
+  constrain_with read_spef_corners $::out/$name.spef
 }
 extract_and_read 8_eco_before
 top_stage_report 8_eco_before

@@ -8,9 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Repair with new cells on the routed top's own extraction. The threshold swaps of the first step
 # change no wire, so the extraction made before them still holds. A new net has no extracted
 # parasitics and counts as no wire, which the margins cover.
-foreach corner {ss ff} {
-  read_spef -corner $corner $out/8_eco_before.spef
-}
+constrain_with read_spef_corners $out/8_eco_before.spef
 top_stage_report 8_repair_before
 
 # the routers see the top as the global-route and detailed-route stages did
@@ -36,25 +34,27 @@ set slew_message [eco_slew_repair]
 # setup
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -max_buffer_percent 2
 
-# Hold at 10 ps of margin, and at 30 ps on paths from the input ports. With 10 ps everywhere the
+# Hold at 10 ps of margin, and at 20 ps on paths from the input ports. With 10 ps everywhere the
 # flow's final extraction read +9.0 ps at FF where sign-off read -3.1 ps, on lane inputs only
 # (runs/txf_top_signoff_3.rst). With 20 ps everywhere, 2,029 endpoints were under the margin and
-# the repair stopped at its buffer limit after 804 buffers (RSZ-0060). The ports' input delay
-# counts from the register nearest the mean clock arrival: with both corners loaded, as here, that
-# register's clock is 10.4 ps later at FF than the one chosen with FF alone, as sign-off loads it,
-# so a port path reads 10.4 ps more hold here (lane_valid[4], runs/txf_top_signoff_4.rst). At 20
-# ps, sign-off read +1.9 ps.
+# the repair stopped at its buffer limit after 804 buffers (RSZ-0060). Those port paths read more
+# hold in the flow than at sign-off because the SDC chose its reference register before the
+# extraction was read and with both corners loaded; it is now read again on the extraction with
+# per-corner offsets (constrain_with in flow/corners.tcl, flow/port_reference.tcl), where it read
+# the second clean-checkout run's top as sign-off did to 0.1 ps (runs/txf_top_route_7.rst). The
+# 10 ps above the general margin on port paths stay for the detailed route that follows.
 set hold_margin 10
-set port_hold_margin 30
+set port_hold_margin 20
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
 # Hold repair leaves the lane inputs into the lane registers (RSZ-0064): a lane_valid also feeds
 # the word gates, whose setup is short, and a word register's pin takes both the lane data and the
 # lane_valid. A delay cell goes on the latest pin of the failing path whose own setup at SS has
-# room for it, and delays that pin alone: the largest of the four whose delay at SS (about 90, 67,
-# 50 and 35 ps at 1.5 fF) leaves 25 ps or more of that room.
-set hold_cells {HB4xp67_ASAP7_75t_R 130 HB3xp67_ASAP7_75t_R 100 HB2xp67_ASAP7_75t_R 80 HB1xp67_ASAP7_75t_R 60}
+# room for it, and delays that pin alone: the largest of the five whose delay at SS (about 90, 67,
+# 50, 35 and 20 ps at 1.5 fF) leaves 20 ps or more of that room. The BUFx2 serves the word
+# registers, whose setup at SS is about 40 ps where lane_valid also feeds them.
+set hold_cells {HB4xp67_ASAP7_75t_R 110 HB3xp67_ASAP7_75t_R 90 HB2xp67_ASAP7_75t_R 70 HB1xp67_ASAP7_75t_R 55 BUFx2_ASAP7_75t_R 40}
 set delay_cells 0
 for {set round 0} {$round < 6} {incr round} {
   # the paths first: a slack query drops the path ends of the last search

@@ -18,7 +18,7 @@ obstruct_partition_m5
 pin_access
 global_route -allow_congestion -congestion_iterations 15 \
   -congestion_report_file $out/reports/8_eco_congestion_before.rpt
-estimate_parasitics -global_routing
+constrain_with estimate_parasitics -global_routing
 top_stage_report 8_eco_grt_before
 
 set known [dict create]

@@ -26,9 +26,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $out/9_final.v
 # extraction, and timing at both corners from it
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/9_final.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $out/9_final.spef
-}
+constrain_with read_spef_corners $out/9_final.spef
 report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/reports/9_final_setup.rpt
 report_checks -path_delay min -scenes ff -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/reports/9_final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/9_final_electrical.rpt

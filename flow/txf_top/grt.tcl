@@ -33,7 +33,7 @@ global_route -allow_congestion -congestion_iterations 15 \
 # again here with delay buffers moved the partition pins that it had not touched by 60 ps once
 # routed. The repairs of the clock-tree stage stand, and the threshold ECO on the routed top
 # follows (runs/txf_top_route_2.rst).
-estimate_parasitics -global_routing
+constrain_with estimate_parasitics -global_routing
 top_stage_report 8_grt
 top_path_report 8_grt
 

@@ -12,9 +12,7 @@ set block [ord::get_db_block]
 # below zero and lower than before is taken back. Hold and slew swaps follow.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/8_post_before.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $out/8_post_before.spef
-}
+constrain_with read_spef_corners $out/8_post_before.spef
 top_stage_report 8_post_before
 top_path_report 8_post_before
 

@@ -75,3 +75,6 @@ txf_top_flat_eco_3,both,flat timing with the ECO partition (txf_top_signoff_4 bu
 release_2,all four,clean-checkout make signoff SIGNOFF_ARGS=--record,0.0134,0.0,-0.0094,0,0,5601.5,45f7cd6,3 h 2 min; txf_sc and txf_sc_eco SIGNOFF PASS; txf_top and txf_top_eco FAIL (hold at FF -9.4 ps on 7 lane_valid[4] endpoints; 40 slews at SS worst 0.844 ns); routing and DRC clean
 txf_top_flat_4,both,flat timing (release_2 build),0.0129,0.0,-0.0108,,,,45f7cd6,setup +12.9 ps at SS; hold at FF -10.8 ps func and -9.9 ps shift; with the ECO partition -10.3 and -10.1 ps
 txf_top_route_7,txf_top,timing of the release_2 final database read in the flow's sessions,0.0134,0.0,-0.0094,,,,45f7cd6,flow order read lane_valid[4] hold +9.4 ps and setup +46.4 ps; extraction before the SDC and per-corner port delays read -9.4 and +72.8 ps as sign-off
+release_3,all four,clean-checkout make signoff SIGNOFF_ARGS=--record (release 1.0),-0.0022,-0.0182,0.0041,0,0,5619.0,56216c0,3 h 44 min; txf_sc and txf_sc_eco SIGNOFF PASS; txf_top and txf_top_eco OPEN on listed misses (setup at SS -2.2 ps on 17 lane 4 port endpoints; 38 slews at SS worst 0.467 ns); hand-off built
+txf_top_flat_5,both,flat timing (release_3 build),0.0018,0.0,0.0022,,,,56216c0,setup +1.8 ps at SS; hold at FF +2.2 ps func and +2.9 ps shift; with the ECO partition +0.7 +2.6 and +3.0 ps; passes
+txf_top_post_8,txf_top,stage-alone 8_post and 9_final from the release_3 8_eco database,-0.0041,-0.0536,0.0039,,,,56216c0,no clock-net driver swapped and hold-cell LVT swaps one at a time; no better than release_3 (-2.2 ps); not kept

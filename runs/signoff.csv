@@ -35,35 +35,35 @@ txf_top,bench_latency_cycles,138
 txf_top,bench_sc_line_gbps,128
 txf_top,bench_window_end_ns,21367.5
 txf_top,bench_window_start_ns,8683
-txf_top,cell_area_um2,5601.53
+txf_top,cell_area_um2,5618.96
 txf_top,core_area_um2,81210.3
 txf_top,die_area_um2,82726.9
 txf_top,excepted_endpoints,566
 txf_top,exceptions,12
-txf_top,hold_slack_ns,-0.009363
+txf_top,hold_slack_ns,0.004089
 txf_top,latency_spread_cycles,0
 txf_top,max_delays_ns,1
 txf_top,period_ns,1
-txf_top,power_mw,348.302
-txf_top,setup_slack_ns,0.013402
+txf_top,power_mw,348.334
+txf_top,setup_slack_ns,-0.002217
 txf_top,synth_cells,18154
 txf_top,timed_endpoints,29062
-txf_top,wire_length_um,819737
+txf_top,wire_length_um,822102
 txf_top_eco,bench_latency_cycles,138
 txf_top_eco,bench_sc_line_gbps,128
 txf_top_eco,bench_window_end_ns,21367.5
 txf_top_eco,bench_window_start_ns,8683
-txf_top_eco,cell_area_um2,5601.53
+txf_top_eco,cell_area_um2,5618.96
 txf_top_eco,core_area_um2,81210.3
 txf_top_eco,die_area_um2,82726.9
 txf_top_eco,excepted_endpoints,566
 txf_top_eco,exceptions,12
-txf_top_eco,hold_slack_ns,-0.009364
+txf_top_eco,hold_slack_ns,0.004079
 txf_top_eco,latency_spread_cycles,0
 txf_top_eco,max_delays_ns,1
 txf_top_eco,period_ns,1
-txf_top_eco,power_mw,348.789
-txf_top_eco,setup_slack_ns,0.013379
+txf_top_eco,power_mw,348.821
+txf_top_eco,setup_slack_ns,-0.002233
 txf_top_eco,synth_cells,18154
 txf_top_eco,timed_endpoints,29062
-txf_top_eco,wire_length_um,819737
+txf_top_eco,wire_length_um,822102

@@ -83,8 +83,8 @@ puts "post swap: [llength $swapped] cells to LVT"
 # Hold by threshold: a cell on a path under the hold target at SS or FF goes from LVT to the RVT
 # cell of the same layout where its pins have setup room at SS, one cell at a time, and is taken
 # back if the worst setup slack at SS falls below the margin or below where it was. The target is
-# 20 ps on paths from input ports, whose input delay counts from a register clock 10.4 ps later
-# here than in a session with FF alone (flow/txf_top/eco_repair.tcl), and 5 ps elsewhere.
+# 20 ps on paths from input ports, whose window is set by the clock skew at their registers
+# (runs/release_2.rst), and 5 ps elsewhere.
 proc rvt_of {master} {
   set name [$master getName]
   if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} rvt]} {

@@ -842,28 +842,36 @@ address, reads above 0x48, and ROUND_TRIP values of 2 and 15. ``signoff`` runs
 both on the RTL and on the netlists, with coverage and mutants.
 
 The mutants that survive the benches change nothing at the ports of their
-level in any mode, with ``test_mode`` at 0 or 1:
+level in any mode, with ``test_mode`` at 0 or 1, from any start in which the
+first clock edge resets the data path. The mutants check starts its runs from
+all ones, where the partition's reset register is 1 and the hold count is 7, so
+that edge reaches the data path with every mutant.
 
 =============================================  =======  ==================================================
 survivor                                       level    reason
 =============================================  =======  ==================================================
-clock gate test enable inverted or stuck at 0  both     while both enables are low the data path is held
-                                                        in synchronous reset, so every register already
-                                                        holds its reset value when the clock stops, and
-                                                        the registers without a reset are overwritten
-                                                        before use once the gate opens; scan shift, the
-                                                        only mode that uses the test enable, is covered by
-                                                        the scan shift simulation on the netlist
-gate enable without ``reset || live``          txf_sc   after the first data-path reset a zero hold count
-                                                        implies an idle data path, so every dropped edge
-                                                        is a reset edge on registers already at reset;
-                                                        before it the hold count is zero only from a start
-                                                        of zeros, where the two bank flags of the
-                                                        interleaver, whose reset value is 1, start at 0
-                                                        and the write and read sides both begin in the
-                                                        other bank
-hold window of 2 instead of 4 cycles           txf_sc   the data path still takes a reset edge before the
-                                                        gate closes
+clock gate test enable inverted or stuck at 0  both     the gate then stays open in ``func``, or follows
+                                                        its rule while ``test_mode`` is 1; the rule stops
+                                                        edges only while the hold count is zero and the
+                                                        partition is neither in reset nor enabled, and the
+                                                        data path is then held in synchronous reset at its
+                                                        reset values; scan shift, the only mode that uses
+                                                        the test enable, is covered by the scan shift
+                                                        simulation on the netlist
+gate enable without ``reset || live``          txf_sc   the dropped edges are those of a reset, or of the
+                                                        first cycle of an enable, while the hold count is
+                                                        zero, and each is a reset edge; an edge without
+                                                        reset comes only after an enabled cycle, which
+                                                        loads the count with 4, and the count reaches zero
+                                                        only after a reset edge, so a zero count finds the
+                                                        data path at its reset values; this holds for a
+                                                        reset of one cycle at the partition pin and for
+                                                        the two cycles that the shortest pulse on the
+                                                        top's ``rst_core_n`` gives there
+hold window of 2 instead of 4 cycles           txf_sc   the count runs 4, 1, 0, and the gate closes after
+                                                        one reset edge instead of three; the two edges
+                                                        lost find every register with a reset already at
+                                                        its reset value
 next calendar entry always available           txf_top  the arm refuses a calendar that does not fill its
                                                         superframe exactly, so at the top the sequencer
                                                         never runs past ``CAL_LEN``; the partition bench
@@ -871,18 +879,30 @@ next calendar entry always available           txf_top  the arm refuses a calend
                                                         last entry and catches it there
 =============================================  =======  ==================================================
 
-The mutants of the first three rows show only in the gate's enable and the
-gated clock inside the partition. A bench check that compares the rising edges
-of the gated clock in every cycle with the rule of Interface, Enable and clock
-gating, with a run that holds ``test_mode`` at 1, catches each of them on a copy
-of the RTL with the mutant made by hand. It cannot stand in the benches,
-because ``signoff`` fails a bench that reaches inside the design, and its
-mutants check simulates a flattened copy of the design in which these nets have
-no names. From a random start the gate enable without ``reset || live`` also
-shows at the pins, because the output register then keeps its start value
-through the reset, but only when the hold count starts at zero. The mutants
-check starts its runs from all ones, where the hold count is 7 and the first
-reset edge reaches the data path.
+The first three rows change the edges that reach the data path only while it
+is held in reset. The registers without a reset are loaded before they are
+read. The input register and the mapper load in every cycle, the read pipeline
+with the read that fills it, and the gearbox residue in every data cycle, which
+is also the only way its level rises above 0. The 16-stage delay lines of the take's
+first flag and set index are refilled long before the first word of a block is
+written, at least 32 cycles after the gate opens for an enable. The macros are written only on a take and
+read only on a pop.
+
+A comparison of every port in every cycle between the design and copies with
+these survivors, made by hand and as the mutants check builds them, found no
+difference. It covered the runs of both benches, runs with ``test_mode`` at 1,
+and at the partition one- and two-cycle resets in every cycle of the hold
+window, while still enabled, after the count ran out, and in the first cycles
+of an enable, the cycle in which the count is still zero included.
+
+A bench check that compares the rising edges of the gated clock in every cycle
+with the rule of Interface, Enable and clock gating catches the first three
+rows on copies of the RTL. It cannot stand in the benches, because ``signoff``
+fails a bench that reaches inside the design, and its mutants check simulates
+a flattened copy of the design in which these nets have no names. From a
+random start the gate enable without ``reset || live`` also shows at the pins,
+because the output register then keeps its start value through the reset, but
+only when the hold count starts at zero, and no bench chooses its start.
 
 The project's own scripts cover what ``signoff`` does not measure:
 

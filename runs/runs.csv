@@ -78,3 +78,5 @@ txf_top_route_7,txf_top,timing of the release_2 final database read in the flow'
 release_3,all four,clean-checkout make signoff SIGNOFF_ARGS=--record (release 1.0),-0.0022,-0.0182,0.0041,0,0,5619.0,56216c0,3 h 44 min; txf_sc and txf_sc_eco SIGNOFF PASS; txf_top and txf_top_eco OPEN on listed misses (setup at SS -2.2 ps on 17 lane 4 port endpoints; 38 slews at SS worst 0.467 ns); hand-off built
 txf_top_flat_5,both,flat timing (release_3 build),0.0018,0.0,0.0022,,,,56216c0,setup +1.8 ps at SS; hold at FF +2.2 ps func and +2.9 ps shift; with the ECO partition +0.7 +2.6 and +3.0 ps; passes
 txf_top_post_8,txf_top,stage-alone 8_post and 9_final from the release_3 8_eco database,-0.0041,-0.0536,0.0039,,,,56216c0,no clock-net driver swapped and hold-cell LVT swaps one at a time; no better than release_3 (-2.2 ps); not kept
+txf_top_mutants_3,both,function checks (lock design bench mutants),,,,,,,347e5f7,txf_top 29 of 30 and 19 of 20; txf_sc 27 of 30 and 18 of 20 by its own bench (28 and 19 with the partition bench); before and after alike; no survivor shows at a port; benches unchanged
+txf_sc_port_compare_1,both,bench (copies compared with the design at every port),,,,,,,347e5f7,survivors 5 27 110 (partition) and 19 105 (top) by hand and from the mutated netlist: no port differs in any cycle over the bench runs; runs with test_mode 1 and a sweep of one- and two-cycle resets around the hold window; not committed

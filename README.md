@@ -126,10 +126,10 @@ Open (rows of `signoff/pending` where they are misses of a check):
 - Mutants: at the top, a datapath clock gate's test enable stuck at 0 and the sequencer's next
   calendar entry always available, which no calendar that the arm accepts reaches from the top's
   ports (the partition bench now catches it); at the partition, three clock-gate conditions that
-  change only clock edges reaching registers already at their reset values. A bench check of the
-  gated clock catches the clock-gate ones on hand-made copies, but signoff refuses a bench that
-  reads inside the design and cannot build one in its mutants check, so none has a new test
-  (runs/txf_top_mutants_2.rst).
+  change only clock edges reaching registers already at their reset values. A comparison of every
+  port in every cycle against the design, with the shortest legal resets in and around the gate's
+  hold window and runs with `test_mode` at 1, found no difference for any of the five, so none has
+  a new test (run record "Mutants of both levels: the survivors compared at the ports").
 - From random starts 2 and 7 the partition bench stops on the gearbox assertion
   `pop_matches_schedule` at the first clock edge, since it does not hold assertions off before its
   first reset (runs/txf_top_mutants_2.rst); signoff never runs it from a random start.

@@ -111,7 +111,7 @@ $(SC_ECO)/9_final.odb: $(SC_ECO)/8_route.odb flow/final.tcl
 
 $(SC_ECO)/9_final.gds: $(SC_ECO)/9_final.odb
 	@$(call run_stage,$(KLAYOUT_PYTHON) flow/gds.py --def $(SC_ECO)/9_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(foreach vt,$(CELL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --empty $(MACROS) --out $@,$(SC_ECO)/9_final_gds.log)
 
 # views for the top, one corner a session as for the frozen partition
@@ -137,7 +137,7 @@ $(TOP_ECO)/9_final.gds: $(TOP)/9_final.odb $(SC_ECO)/9_final.gds
 	@mkdir -p $(TOP_ECO)
 	@$(call run_stage,$(KLAYOUT_PYTHON) flow/txf_top/gds.py --def $(TOP)/9_final.def \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_SC_LEF) \
-	  --gds $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --gds $(foreach vt,$(CELL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --block $(SC_ECO)/9_final.gds --empty $(MACROS) --out $@,$(TOP_ECO)/9_final_gds.log)
 
 # hand-off of the late change: the ECO partition with its database and views, and the frozen top's

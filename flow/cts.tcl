@@ -5,6 +5,8 @@ load_stage 5_2_place.odb
 set known [instance_set]
 set block [ord::get_db_block]
 set vt [lindex $::env(VT) 0]
+set clock_vt $::env(CLOCK_VT)
+set clock_buffers [lmap size {4 8 12} {string cat BUFx${size}_ASAP7_75t_$clock_vt}]
 
 # the macros' clock pins leave the clock nets while the tree is built and are hung on the register
 # tree after it, because the builder gives macros a tree of their own that arrives early
@@ -23,8 +25,9 @@ foreach inst [$block getInsts] {
 
 # clock wires are estimated on M5, where the tree is routed, not at the platform's default
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$vt -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt] \
-  -sink_clustering_enable -repair_clock_nets
+unset_dont_use [get_lib_cells $clock_buffers]
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$clock_vt -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
+set_dont_use $::env(DONT_USE)
 
 # leaf nets of the tree
 proc clock_root {net} {
@@ -126,7 +129,7 @@ set macro_pins [dict create]
 foreach {iterm root} $macro_clocks {
   dict lappend macro_pins [list [$iterm getInst] $root] $iterm
 }
-set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt]
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt]
 dict for {key iterms} $macro_pins {
   lassign $key macro root
   set leaf [nearest_leaf [lindex $iterms 0] $root [fence_of_pin [lindex $iterms 0] $boxes] $leaves]

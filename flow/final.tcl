@@ -5,7 +5,7 @@ load_stage 8_route.odb
 
 # every free site gets a filler of the threshold beside it, taps stay; fillers carry only the rails,
 # so the routing is untouched
-filler_placement [concat {*}[lmap vt $::env(VT) {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+filler_placement [concat {*}[lmap vt [concat $::env(VT) $::env(CLOCK_VT)] {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 check_placement -verbose
 

@@ -21,22 +21,26 @@ asap7_lefs = $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_22012
 # the first threshold gives the flops, ties and clock buffers
 VT ?= L R
 VT_FIRST = $(firstword $(VT))
+
+# clock buffers and repeaters come from the fastest threshold, which repair never takes
+CLOCK_VT := SL
+CELL_VT = $(VT) $(CLOCK_VT)
 MACROS := fakeregfile_128x64 fakeram7_64x28
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-CELL_LEFS = $(call asap7_lefs,$(VT))
+CELL_LEFS = $(call asap7_lefs,$(CELL_VT))
 MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 MACRO_LIBS := $(foreach m,$(MACROS),$(NLDM)/$(m).lib)
-LIB_SS = $(call asap7_libs,SS,$(VT))
-LIB_TT = $(call asap7_libs,TT,$(VT))
-LIB_FF = $(call asap7_libs,FF,$(VT))
+LIB_SS = $(call asap7_libs,SS,$(CELL_VT))
+LIB_TT = $(call asap7_libs,TT,$(CELL_VT))
+LIB_FF = $(call asap7_libs,FF,$(CELL_VT))
 
 # DFFHQx4 and the flops and latches without a scan twin stay out
-DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL
 
 export FLOW_HOME PLATFORM_DIR THREADS
 
 synth_env = DESIGN=$(1) OUT=build/$(1) FILES="$(2)" BLACKBOXES="$(3)" \
-  LIB_SYNTH="$(LIB_SS)" LIB_MACROS="$(MACRO_LIBS)" \
+  LIB_SYNTH="$(call asap7_libs,SS,$(VT))" LIB_MACROS="$(MACRO_LIBS)" \
   LIB_DFF="$(NLDM)/asap7sc7p5t_SEQ_$(VT_FIRST)VT_SS_nldm_220123.lib" \
   DONT_USE="$(DONT_USE)" CLOCK_PERIOD=$(4) \
   ABC_DRIVER=BUFx2_ASAP7_75t_$(VT_FIRST) ABC_LOAD=3.898 \
@@ -46,7 +50,7 @@ synth_env = DESIGN=$(1) OUT=build/$(1) FILES="$(2)" BLACKBOXES="$(3)" \
 pnr_env = DESIGN=$(1) OUT=build/$(1) SDC=$(2) \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
   LIB_SS="$(LIB_SS) $(MACRO_LIBS)" LIB_TT="$(LIB_TT) $(MACRO_LIBS)" LIB_FF="$(LIB_FF) $(MACRO_LIBS)" \
-  MACROS="$(MACROS)" VT="$(VT)" DONT_USE="$(DONT_USE)" SYNC_FIRST_STAGE="*sync.meta*"
+  MACROS="$(MACROS)" VT="$(VT)" CLOCK_VT=$(CLOCK_VT) DONT_USE="$(DONT_USE)" SYNC_FIRST_STAGE="*sync.meta*"
 
 # a stage's sum holds a hash of its inputs and is rewritten only when that changes, so make reruns
 # from the first stage whose scripts, settings or upstream sum differ

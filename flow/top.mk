@@ -45,7 +45,7 @@ top_openroad = $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit
 TOP_ENV = DESIGN=txf_top OUT=$(TOP) SDC=$(TOP_SDC) THREADS=$(TOP_THREADS) \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_SC_LEF)" MACROS=txf_sc \
   LIB_SS="$(LIB_SS) $(call TOP_SC_LIB,ss)" LIB_TT="$(LIB_TT) $(call TOP_SC_LIB,tt)" \
-  LIB_FF="$(LIB_FF) $(call TOP_SC_LIB,ff)" VT="$(VT)" DONT_USE="$(DONT_USE)" \
+  LIB_FF="$(LIB_FF) $(call TOP_SC_LIB,ff)" VT="$(VT)" CLOCK_VT=$(CLOCK_VT) DONT_USE="$(DONT_USE)" \
   PDN_TCL=flow/txf_top/pdn.tcl WEST=$(TOP_WEST) CHANNEL=$(TOP_CHANNEL) NORTH=$(TOP_NORTH) \
   SOUTH=$(TOP_SOUTH) HALO=$(TOP_HALO) TAP_DISTANCE=$(TOP_TAP_DISTANCE) DENSITY=$(TOP_DENSITY)
 
@@ -194,14 +194,14 @@ $(TOP)/8_route.odb: $(TOP)/8_route.sum $(TOP)/8_grt.odb
 # repair on the routed top's own extraction, a second slew pass on a global route, and every net
 # routed again
 $(TOP)/8_eco.sum: $(TOP)/8_route.sum FORCE
-	@$(call stage_sum,$< flow/txf_top/eco.tcl flow/txf_top/eco_repair.tcl flow/txf_top/eco_slew.tcl flow/txf_top/eco_slew_grt.tcl flow/txf_top/eco_route.tcl flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS))
+	@$(call stage_sum,$< flow/txf_top/eco.tcl flow/txf_top/eco_repair.tcl flow/txf_top/eco_taps.tcl flow/txf_top/taps.tcl flow/txf_top/eco_slew.tcl flow/txf_top/eco_slew_grt.tcl flow/txf_top/eco_route.tcl flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl $(TOP_SC_REPORT),$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) SC_REPORT=$(TOP_SC_REPORT))
 
 $(TOP)/8_eco.odb: $(TOP)/8_eco.sum $(TOP)/8_route.odb
 	@echo "txf_top 8_eco"
 	@$(call run_stage,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/txf_top/eco.tcl,$(TOP)/8_eco.log)
 	@cat $(TOP)/reports/8_eco_before.rpt $(TOP)/reports/8_eco_swap.rpt
-	@$(call run_stage,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/txf_top/eco_repair.tcl,$(TOP)/8_eco_repair.log)
-	@cat $(TOP)/reports/8_repair_before.rpt $(TOP)/reports/8_eco.rpt
+	@$(call run_stage,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) SC_REPORT=$(TOP_SC_REPORT) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/txf_top/eco_repair.tcl,$(TOP)/8_eco_repair.log)
+	@cat $(TOP)/reports/8_repair_before.rpt $(TOP)/reports/8_eco_taps.rpt $(TOP)/reports/8_eco.rpt
 	@$(call run_stage,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/txf_top/eco_slew_grt.tcl,$(TOP)/8_eco_slew_grt.log)
 	@tail -2 $(TOP)/reports/8_eco.rpt
 	@$(call run_stage,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/txf_top/eco_route.tcl,$(TOP)/8_eco_route.log)
@@ -229,7 +229,7 @@ $(TOP)/9_final.odb: $(TOP)/9_final.sum $(TOP)/8_post.odb
 $(TOP)/9_final.gds: $(TOP)/9_final.odb $(SC)/9_final.gds
 	@$(call run_stage,$(KLAYOUT_PYTHON) flow/txf_top/gds.py --def $(TOP)/9_final.def \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_SC_LEF) \
-	  --gds $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --gds $(foreach vt,$(CELL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --block $(SC)/9_final.gds --empty $(MACROS) --out $@,$(TOP)/9_final_gds.log)
 
 $(TOP)/9_final.png: $(TOP)/9_final.odb flow/txf_top/image.tcl flow/txf_top/palette.py

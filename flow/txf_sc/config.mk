@@ -125,7 +125,7 @@ $(SC)/9_final.odb: $(SC)/9_final.sum $(SC)/8_route.odb
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 $(SC)/9_final.gds: $(SC)/9_final.odb
 	@$(call run_stage,$(KLAYOUT_PYTHON) flow/gds.py --def $(SC)/9_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(foreach vt,$(CELL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --empty $(MACROS) --out $@,$(SC)/9_final_gds.log)
 
 # the routed picture is drawn a little coarser than the placed one, to stay under 300 KB

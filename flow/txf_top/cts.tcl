@@ -5,7 +5,7 @@ source flow/txf_top/stage_report.tcl
 load_stage 5_2_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set vt [lindex $::env(VT) 0]
+set vt $::env(CLOCK_VT)
 set buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt]
 set row [$buffer getHeight]
 
@@ -149,10 +149,12 @@ if {[dict exists $sinks west]} {
 # With -clk_nets the builder keeps the trunk and taps above and builds below each head only, so
 # the APB clock and every clock-gate output must be listed too.
 set_wire_rc -clock -layer M5
+unset_dont_use [get_lib_cells [lmap size {4 8 12} {string cat BUFx${size}_ASAP7_75t_$vt}]]
 set roots [concat [lmap {column net} $local_heads {$net getName}] [[[$block findBTerm apb_pclk] getNet] getName] $gated_nets]
 clock_tree_synthesis -clk_nets $roots -root_buf BUFx12_ASAP7_75t_$vt \
   -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt] \
   -sink_clustering_enable -repair_clock_nets
+set_dont_use $::env(DONT_USE)
 detailed_placement
 
 # delay chains
@@ -290,7 +292,7 @@ for {set round 0} {$round < 10} {incr round} {
 # then the size and threshold of the first cell of each chain, which trims a few picoseconds; a
 # chain still early after that gets one more cell, trimmed again, and kept only where it helps
 set trims {}
-foreach threshold $::env(VT) {
+foreach threshold [concat $::env(VT) $vt] {
   foreach size {2 3 4 5 6f 8 10 12} {
     lappend trims [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$threshold]
   }

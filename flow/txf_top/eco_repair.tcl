@@ -26,6 +26,9 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [llength [$net getITerms]]
 }
 
+source flow/txf_top/eco_taps.tcl
+top_stage_report 8_repair_taps
+
 # slew and load first, since a resized driver or a new buffer changes the paths through it
 source flow/txf_top/eco_slew.tcl
 set eco_slew_count 0

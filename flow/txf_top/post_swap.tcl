@@ -16,9 +16,9 @@ constrain_with read_spef_corners $out/8_post_before.spef
 top_stage_report 8_post_before
 top_path_report 8_post_before
 
-proc lvt_of {master} {
+proc lvt_of {master {from R} {to L}} {
   set name [$master getName]
-  if {![regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} lvt]} {
+  if {![regsub "_ASAP7_75t_$from\$" $name "_ASAP7_75t_$to" lvt]} {
     return ""
   }
   set other [[ord::get_db] findMaster $lvt]
@@ -32,9 +32,20 @@ proc worst_hold {} {
   expr {min([sta::worst_slack_scene ss min], [sta::worst_slack_scene ff min])}
 }
 
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set setup_margin 10
 set swapped {}
-foreach with_hold_cells {0 1} {
+# A last pass takes the cells still on such paths from LVT to SLVT, clock cells excepted, since
+# those move the register that the port delays count from.
+foreach {with_hold_cells from to} [list 0 R L 1 R L 0 L $::env(CLOCK_VT)] {
   for {set round 0} {$round < 4} {incr round} {
     set candidates [dict create]
     foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin] {
@@ -46,7 +57,10 @@ foreach with_hold_cells {0 1} {
         if {!$with_hold_cells && [string match HB* [[$inst getMaster] getName]]} {
           continue
         }
-        set lvt [lvt_of [$inst getMaster]]
+        if {$to eq $::env(CLOCK_VT) && [drives_clock $inst]} {
+          continue
+        }
+        set lvt [lvt_of [$inst getMaster] $from $to]
         if {$lvt ne ""} {
           dict set candidates [$inst getName] [list $inst $lvt]
         }
@@ -68,17 +82,17 @@ foreach with_hold_cells {0 1} {
         lassign $entry inst master
         $inst swapMaster $master
       }
-      puts [format "post swap (hold cells %d) round %d: %d swaps taken back, worst hold %.1f ps" $with_hold_cells $round \
+      puts [format "post swap (hold cells %d, to %s) round %d: %d swaps taken back, worst hold %.1f ps" $with_hold_cells $to $round \
         [llength $this_round] [sta::time_sta_ui $hold_after]]
       break
     }
     lappend swapped {*}$this_round
-    puts [format "post swap (hold cells %d) round %d: %d cells to LVT, setup at SS %.1f ps, worst hold %.1f ps" \
-      $with_hold_cells $round [llength $this_round] [sta::time_sta_ui [sta::worst_slack_scene ss max]] \
+    puts [format "post swap (hold cells %d, to %s) round %d: %d cells, setup at SS %.1f ps, worst hold %.1f ps" \
+      $with_hold_cells $to $round [llength $this_round] [sta::time_sta_ui [sta::worst_slack_scene ss max]] \
       [sta::time_sta_ui $hold_after]]
   }
 }
-puts "post swap: [llength $swapped] cells to LVT"
+puts "post swap: [llength $swapped] cells to a lower threshold"
 
 # Hold by threshold: a cell on a path under the hold target at SS or FF goes from LVT to the RVT
 # cell of the same layout where its pins have setup room at SS, one cell at a time, and is taken
@@ -153,10 +167,19 @@ for {set round 0} {$round < 4} {incr round} {
 puts "post hold swap: [llength $hold_swapped] cells to RVT"
 lappend swapped {*}$hold_swapped
 
-# Slew by threshold: the RVT driver of a pin over 310 ps at SS, TT's limit being the same, goes to
-# the LVT cell of the same layout, kept if the worst hold slack stays at or above where it was
-# or above zero. The flow's extraction reads these slews as sign-off does (the same rules and cut
+# Slew by threshold: the RVT or LVT driver of a pin over 310 ps at SS, TT's limit being the same,
+# goes to the SLVT cell of the same layout, kept if the worst hold slack stays at or above where it
+# was or above zero. From RVT to LVT alone, 38 pins stayed over the limit (runs/release_3.rst). The flow's extraction reads these slews as sign-off does (the same rules and cut
 # resistances); what needs a new cell or wire is the ECO stage's (flow/txf_top/eco_slew.tcl).
+proc slew_faster {master} {
+  foreach {from to} [list R $::env(CLOCK_VT) L $::env(CLOCK_VT)] {
+    set other [lvt_of $master $from $to]
+    if {$other ne ""} {
+      return $other
+    }
+  }
+  return ""
+}
 set_max_transition 310 [current_design]
 report_check_types -max_slew -violators -scenes ss > $out/reports/8_post_slew_before.rpt
 set channel [open $out/reports/8_post_slew_before.rpt]
@@ -176,7 +199,7 @@ foreach line [split $slew_text \n] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [lvt_of [[$iterm getInst] getMaster]] ne ""} {
+    if {[$iterm isOutputSignal] && [slew_faster [[$iterm getInst] getMaster]] ne ""} {
       dict set drivers [[$iterm getInst] getName] [$iterm getInst]
     }
   }
@@ -185,7 +208,7 @@ set slew_swapped {}
 set hold_floor [expr {min([worst_hold], 0.0)}]
 dict for {name inst} $drivers {
   set master [$inst getMaster]
-  $inst swapMaster [lvt_of $master]
+  $inst swapMaster [slew_faster $master]
   if {[worst_hold] < $hold_floor} {
     $inst swapMaster $master
     continue
@@ -194,7 +217,7 @@ dict for {name inst} $drivers {
 }
 report_check_types -max_slew -violators -scenes ss > $out/reports/8_post_slew.rpt
 set_max_transition 320 [current_design]
-puts "post slew swap: [dict size $drivers] RVT drivers of pins over 310 ps at SS, [llength $slew_swapped] to LVT"
+puts "post slew swap: [dict size $drivers] drivers of pins over 310 ps at SS, [llength $slew_swapped] to SLVT"
 lappend swapped {*}$slew_swapped
 
 set report [open $out/reports/8_post_swaps.rpt w]

@@ -72,7 +72,24 @@ foreach name [lsort -unique $registers] {
   lappend port_registers {*}[get_pins -of_objects [get_cells $name] -filter "is_clock==1"]
 }
 
-set origin [get_property [sta::find_pin clk_core] arrival_max_rise]
+# The budget starts at the pin. The constraints drive every input with a BUFx2, the clock too, and
+# the port's own arrival leaves that cell's delay out while every sink's counts it, so the origin is
+# the arrival at the cells on the pin's net.
+set origin ""
+foreach iterm [[[[ord::get_db_block] findBTerm clk_core] getNet] getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set arrival [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  if {$arrival ne "" && ($origin eq "" || $arrival < $origin)} {
+    set origin $arrival
+  }
+}
+if {$origin eq ""} {
+  puts "FAIL  clock insertion at $corner: no clock arrival on the cells of the clk_core net"
+  exit 2
+}
+puts [format "origin: %.1f ps at the cells on the clk_core net" $origin]
 set figures [dict create]
 foreach {label pins} [list "all sinks" $sinks "macro clock pins" $macro_pins "port registers" $port_registers] {
   set unique [dict create]

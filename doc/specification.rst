@@ -399,7 +399,7 @@ The rule that opens the gate is given in Interface, Enable and clock gating.
 Clock tree
 ~~~~~~~~~~
 
-``clk_core`` enters at the west end of the die. A trunk of INVx11 repeaters at
+``clk_core`` enters at the west end of the die. A trunk of SLVT INVx11 repeaters at
 most 50 um apart runs in the north band to the middle of the strip, 16 rows
 above the partitions' north edge. From the middle a one-dimensional tree of 2,
 4 and 8 taps, built the same way, reaches a tap above each partition. The
@@ -419,7 +419,17 @@ common port arrival: the mean over the taps of the partition pin's arrival
 plus the partition's port-register insertion, which the partition's timing
 view at SS gives. The column's other registers then lie a few picoseconds from
 their partition's registers. The west block's registers hang on the first tap
-with a chain of their own. The chains are set at SS and checked at FF.
+with a chain of their own. The chains are set at SS and checked at FF, first
+on the placement estimate after the tree and again on the extraction of the
+first detailed route, before the ECO stage's repairs. Routed, the partition
+pins spread by about 34 ps with the taps over the middle of the strip latest,
+which the placement estimate does not show.
+
+Every clock buffer, repeater, chain cell and local tree at both levels is an
+SLVT cell. Repair never uses SLVT, so those cells are the clock's alone. The
+partition's tree with LVT buffers reached its latest sink at 324.4 ps at SS and
+its registers at 304.0 ps on average, and with SLVT at 288.6 ps and 266.5 ps
+(runs/txf_sc_clock_vt_1.rst).
 
 =========================================  ==========  ===============
 budget at SS                               limit       measured

@@ -17,10 +17,15 @@ configuration register shows where it goes (placement estimate, SS)::
 
 Every stage is an LVT buffer, and the free branch carries three delay buffers that match the
 data-path clock gate (ICGx1, 44 ps) on the gated branch. The first 46 ps and the slow first stage
-come from the BUFx2 that the partition's constraints put on every input, the clock included, and
-which the project's insertion script counts. At the top the tap drives the pin with an INVx11:
-with that cell as the driver the same register reads 263.7 ps in place of 306.5 ps. The script was
-left as it is.
+come from the BUFx2 that the partition's constraints put on every input, the clock too. At the top
+the tap drives the pin with an INVx11: with that cell as the driver the same register reads 263.7 ps
+in place of 306.5 ps.
+
+The project's insertion script counted that BUFx2 too. It took the port's own arrival as its origin,
+which leaves the driving cell out, while every sink's arrival counts it. Its origin is now the
+arrival at the cells on the pin's net (37.3 ps at SS on the routed partition), so that it measures
+from the pin as the specification's budget does. The slower first stage behind the BUFx2 stays in
+the figure.
 
 Change
 ------
@@ -41,20 +46,26 @@ The routed partition at the same commit's flow with and without the change (``ma
 build/txf_sc/reports/9_final.rpt; the insertion from ``make target-insertion``; sign-off timing from
 ``signoff run signoff/txf_sc.toml --only timing``):
 
-======================================  ===============  ===============
-figure                                  LVT tree         SLVT tree
-======================================  ===============  ===============
-registers, late mean at SS              304.0 ps         266.5 ps
-registers, late, latest                 339.6 ps         302.0 ps
-registers, early mean at FF             148.9 ps         139.9 ps
-port registers, late at SS              308.8-328.4 ps   273.4-294.8 ps
-insertion, latest sink (script)         324.4 ps         288.6 ps
-setup WNS at SS, sign-off               +34.3 ps         +33.9 ps
-hold WNS at FF, sign-off                +9.5 ps          +9.5 ps
-hold WNS at FF, flow's report           +11.5 ps         +5.7 ps
-cells                                   12,817           12,849
-======================================  ===============  ===============
+======================================  ===============  ===============  ===============
+figure                                  LVT tree         SLVT tree        SLVT, BUFx24
+======================================  ===============  ===============  ===============
+registers, late mean at SS              304.0 ps         266.5 ps         267.4 ps
+registers, late, latest                 339.6 ps         302.0 ps         298.1 ps
+registers, early mean at FF             148.9 ps         139.9 ps         140.4 ps
+port registers, late at SS              308.8-328.4 ps   273.4-294.8 ps   276.0-297.1 ps
+insertion, latest sink, port origin     324.4 ps         288.6 ps         not run
+insertion, latest sink, pin origin      287.0 ps         251.3 ps         247.7 ps
+insertion, mean of sinks, pin origin    252.3 ps         216.6 ps         217.7 ps
+setup WNS at SS, sign-off               +34.3 ps         +33.9 ps         not run
+hold WNS at FF, sign-off                +9.5 ps          +9.5 ps          not run
+setup / hold WNS, flow's report         +34.3 / +11.5    +33.9 / +5.7     +26.6 / +5.2
+cells                                   12,817           12,849           12,721
+======================================  ===============  ===============  ===============
 
-The insertion still misses 200 ps. Its latest sinks are the macro clock pins (252.7 to 288.6 ps),
-each behind a BUFx12 of its own at 50 fF, and the registers' mean is 253.9 ps. The partition's port
-registers spread by 21.4 ps, against 19.6 ps before.
+The insertion still misses 200 ps. Its latest sinks are the macro clock pins, each behind a BUFx12
+of its own at 50 fF that hangs on the parent of a register leaf. The third column is a probe with
+those buffers at BUFx24: the macro pins came 3.6 ps earlier and the flow's setup fell by 7.3 ps,
+so it was not kept. What is left is the depth of the tree itself: a buffer pair at the root, the
+clock gate (44 ps at SS) or the three delay buffers that match it on the free branch, and four
+levels below, each 25 to 45 ps at SS. The partition's port registers spread by 21.4 ps with the
+SLVT tree, against 19.6 ps before.

@@ -428,23 +428,24 @@ which the placement estimate does not show.
 Every clock buffer, repeater, chain cell and local tree at both levels is an
 SLVT cell. Repair never uses SLVT, so those cells are the clock's alone. The
 partition's tree with LVT buffers reached its latest sink at 324.4 ps at SS and
-its registers at 304.0 ps on average, and with SLVT at 288.6 ps and 266.5 ps
+its registers at 304.0 ps on average in the flow's report, and with SLVT at
+288.6 ps and 266.5 ps, both counted with the pin's driving cell
 (runs/txf_sc_clock_vt_1.rst).
 
 =========================================  ==========  ===============
 budget at SS                               limit       measured
 =========================================  ==========  ===============
-``clk_core`` port to partition pins        400 ps      474 ps, 487 ps
-partition pin to its registers             200 ps      300 ps mean
-top registers to their partition's mean    20 ps       within 9 ps
-top port registers to the port target      10 ps       within 8 ps
-partition port registers to each other     10 ps       21.7 ps
+``clk_core`` port to partition pins        400 ps      421 ps, 454 ps
+partition pin to its registers             200 ps      217 ps mean
+top registers to their partition's mean    20 ps       14 ps, 29 ps
+top port registers to the port target      10 ps       4 ps, 12 ps
+partition port registers to each other     10 ps       20.4 ps
 =========================================  ==========  ===============
 
 The first figure of the top's rows is read on the placement estimate after
 the tree, the second on the flow's extraction of the routed top, with the
-trunk at the minimum width and double spacing (runs/release_1.rst). The partition's figures come from its routed database
-(runs/txf_sc_port_clock_1.rst). The partition pins miss their budget because
+trunk at the minimum width and double spacing (runs/release_4.rst). The partition's figures come from its routed database
+(``make target-insertion`` on the partition of runs/release_4.rst). The partition pins miss their budget because
 the wire from the west end to the farthest tap is about 720 um, and on M4 to
 M7 at default width a repeater stage of 50 um takes 28 to 35 ps at SS.
 Longer stages read slower on global-route parasitics (795 ps for 100 um
@@ -460,9 +461,9 @@ insertion. The chip balances its tree to the block's registers and supplies
 the insertion delay ahead of the block, so the insertion delay does not
 consume the port budgets.
 
-The partition's own insertion is 300 ps on average at SS (320 ps at the
-latest macro clock pin) against 200 ps (``make target-insertion``). The miss
-is listed in signoff/pending under ``clock_insertion``.
+The partition's own insertion is 216.6 ps on average at SS from its pin (251.3
+ps at the latest macro clock pin) against 200 ps (``make target-insertion``).
+The miss is listed in signoff/pending under ``clock_insertion``.
 
 Cells and area
 --------------

@@ -80,3 +80,7 @@ txf_top_flat_5,both,flat timing (release_3 build),0.0018,0.0,0.0022,,,,56216c0,s
 txf_top_post_8,txf_top,stage-alone 8_post and 9_final from the release_3 8_eco database,-0.0041,-0.0536,0.0039,,,,56216c0,no clock-net driver swapped and hold-cell LVT swaps one at a time; no better than release_3 (-2.2 ps); not kept
 txf_top_mutants_3,both,function checks (lock design bench mutants),,,,,,,347e5f7,txf_top 29 of 30 and 19 of 20; txf_sc 27 of 30 and 18 of 20 by its own bench (28 and 19 with the partition bench); before and after alike; no survivor shows at a port; benches unchanged
 txf_sc_port_compare_1,both,bench (copies compared with the design at every port),,,,,,,347e5f7,survivors 5 27 110 (partition) and 19 105 (top) by hand and from the mutated netlist: no port differs in any cycle over the bench runs; runs with test_mode 1 and a sweep of one- and two-cycle resets around the hold window; not committed
+txf_sc_clock_vt_1,txf_sc,routed (flow and sign-off timing),0.0339,0.0,0.0095,,,1878.2,a0ca427,clock buffers in SLVT; insertion at the latest sink 324.4 to 288.6 ps (287.0 to 251.3 ps counted from the pin); BUFx24 macro clock buffers probe 247.7 ps with flow setup 7.3 ps worse not kept
+txf_top_grt_10,txf_top,global route (SLVT clock cells),-0.0199,-0.1312,-0.0499,0,,5423.9,a0ca427,partition pins 415.8 ps mean at SS against 495.8 with LVT; setup TNS -131.2 against -414.0 ps; zero overflow
+release_4,all four,clean-checkout make signoff SIGNOFF_ARGS=--record,0.0083,0.0,0.0063,0,0,5569.7,a0ca427,4 h 7 min; txf_sc and txf_sc_eco SIGNOFF PASS; txf_top and txf_top_eco FAIL on the stale pending row txf_top:slack alone (timing passes) and OPEN on 13 slews at SS worst 0.358 ns; hand-off built
+txf_top_flat_6,both,flat timing (release_4 build),0.0138,0.0,0.0034,,,,a0ca427,setup +13.8 ps at SS; hold at FF +3.4 ps func and shift; with the ECO partition +12.4 +3.2 and +4.3 ps; passes

@@ -3,67 +3,67 @@ txf_sc,bench_latency_cycles,138
 txf_sc,bench_sc_line_gbps,128
 txf_sc,bench_window_end_ns,21367.5
 txf_sc,bench_window_start_ns,8683
-txf_sc,cell_area_um2,1874.94
+txf_sc,cell_area_um2,1878.18
 txf_sc,core_area_um2,6072.96
 txf_sc,die_area_um2,6205.79
 txf_sc,excepted_endpoints,0
 txf_sc,exceptions,4
-txf_sc,hold_slack_ns,0.009513
+txf_sc,hold_slack_ns,0.009507
 txf_sc,period_ns,1
-txf_sc,power_mw,39.7258
-txf_sc,setup_slack_ns,0.034252
+txf_sc,power_mw,40.2975
+txf_sc,setup_slack_ns,0.033859
 txf_sc,synth_cells,10598
 txf_sc,timed_endpoints,11082
-txf_sc,wire_length_um,79021.2
+txf_sc,wire_length_um,83391.1
 txf_sc_eco,bench_latency_cycles,138
 txf_sc_eco,bench_sc_line_gbps,128
 txf_sc_eco,bench_window_end_ns,21367.5
 txf_sc_eco,bench_window_start_ns,8683
-txf_sc_eco,cell_area_um2,1915.02
+txf_sc_eco,cell_area_um2,1918.26
 txf_sc_eco,core_area_um2,6072.96
 txf_sc_eco,die_area_um2,6205.79
 txf_sc_eco,excepted_endpoints,0
 txf_sc_eco,exceptions,4
-txf_sc_eco,hold_slack_ns,0.009258
+txf_sc_eco,hold_slack_ns,0.009291
 txf_sc_eco,period_ns,1
-txf_sc_eco,power_mw,39.7864
-txf_sc_eco,setup_slack_ns,0.033021
+txf_sc_eco,power_mw,40.3564
+txf_sc_eco,setup_slack_ns,0.025177
 txf_sc_eco,synth_cells,10673
 txf_sc_eco,timed_endpoints,11082
-txf_sc_eco,wire_length_um,85207.7
+txf_sc_eco,wire_length_um,89426.1
 txf_top,bench_latency_cycles,138
 txf_top,bench_sc_line_gbps,128
 txf_top,bench_window_end_ns,21367.5
 txf_top,bench_window_start_ns,8683
-txf_top,cell_area_um2,5618.96
+txf_top,cell_area_um2,5569.75
 txf_top,core_area_um2,81210.3
 txf_top,die_area_um2,82726.9
 txf_top,excepted_endpoints,566
 txf_top,exceptions,12
-txf_top,hold_slack_ns,0.004089
+txf_top,hold_slack_ns,0.006278
 txf_top,latency_spread_cycles,0
 txf_top,max_delays_ns,1
 txf_top,period_ns,1
-txf_top,power_mw,348.334
-txf_top,setup_slack_ns,-0.002217
+txf_top,power_mw,353.947
+txf_top,setup_slack_ns,0.008279
 txf_top,synth_cells,18154
 txf_top,timed_endpoints,29062
-txf_top,wire_length_um,822102
+txf_top,wire_length_um,814476
 txf_top_eco,bench_latency_cycles,138
 txf_top_eco,bench_sc_line_gbps,128
 txf_top_eco,bench_window_end_ns,21367.5
 txf_top_eco,bench_window_start_ns,8683
-txf_top_eco,cell_area_um2,5618.96
+txf_top_eco,cell_area_um2,5569.75
 txf_top_eco,core_area_um2,81210.3
 txf_top_eco,die_area_um2,82726.9
 txf_top_eco,excepted_endpoints,566
 txf_top_eco,exceptions,12
-txf_top_eco,hold_slack_ns,0.004079
+txf_top_eco,hold_slack_ns,0.006276
 txf_top_eco,latency_spread_cycles,0
 txf_top_eco,max_delays_ns,1
 txf_top_eco,period_ns,1
-txf_top_eco,power_mw,348.821
-txf_top_eco,setup_slack_ns,-0.002233
+txf_top_eco,power_mw,354.421
+txf_top_eco,setup_slack_ns,0.008427
 txf_top_eco,synth_cells,18154
 txf_top_eco,timed_endpoints,29062
-txf_top_eco,wire_length_um,822102
+txf_top_eco,wire_length_um,814476

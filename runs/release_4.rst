@@ -32,7 +32,12 @@ The slack check's own line::
    FAIL  slack        36 of 37 items passed, 580 s
            fail pending/*: nothing fails under the pending row txf_top:slack: remove the row
 
-Every timing item passed, and the row has been removed since. The top still is not signed off,
+Every timing item passed, and the row has been removed since. With the new pending list,
+``signoff run signoff/txf_top.toml --only slack -j 4`` on this run's build read::
+
+   PASS  slack        36 of 36 items passed, 263 s
+
+No other check was run again. The top still is not signed off,
 because of the slews. Clocks (port skew 31.0 ps against 50 ps), LVS, IR drop (1.65%), DRC, routing,
 gate simulation, crossings, equivalence and mutants pass.
 

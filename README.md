@@ -24,7 +24,8 @@ table below unless another run is named. It signs off the partition and its late
 is **not signed off**: its timing now passes at every corner and mode, and 13 slews stay open, listed
 in `signoff/pending` after five attempts. The run's top verdict reads FAIL because the pending row of
 the slack check, under which nothing failed any more, was still in the commit; the row has been
-removed since (commit after a0ca427), and no check was run again on it. The RTL is frozen at commit
+removed since. `signoff run signoff/txf_top.toml --only slack` on that run's build with the new
+pending list then read 36 of 36 items passed; the other checks were not run again. The RTL is frozen at commit
 0a18909; the late change is a patch in `eco/` applied to a copy.
 
 - **txf_sc: SIGNOFF PASS**, 28 checks (setup +33.9 ps at SS, hold +9.5 ps at FF).
@@ -105,7 +106,7 @@ Open (rows of `signoff/pending` where they are misses of a check):
   every net; a larger driver or a split after the last route, which needs new cells and a route of
   those nets, was not tried (runs/release_4.rst).
 - That run's top verdict was FAIL on the pending row of the slack check, under which nothing failed;
-  the row has been removed, and sign-off has not been run again since.
+  the row has been removed, and the slack check alone, run again on that build, passes 36 of 36.
 - The die is 108 um high against the plan's 102 um: a band of 22 or 25 um did not route with the
   lane words at fixed rows (runs/txf_top_grt_9.rst).
 - The top's clock reaches the partition pins at 421.7 to 453.3 ps at SS against 400 ps, and the

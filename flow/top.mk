@@ -146,12 +146,13 @@ $(TOP)/6_grt.odb: $(TOP)/6_grt.sum $(TOP)/5_2_place.odb
 	@$(call run_stage,$(TOP_ENV) REPORT_STAGE=6_grt $(top_openroad) flow/txf_top/report.tcl,$(TOP)/6_grt_report.log)
 
 # clock tree, routing and final
-.PHONY: top-cts top-grt8 top-route top-eco top-final top-gds
+.PHONY: top-cts top-grt8 top-route top-eco top-post top-slew top-final top-gds
 top-cts: $(TOP)/7_cts.odb
 top-grt8: $(TOP)/8_grt.odb
 top-route: $(TOP)/8_route.odb
 top-eco: $(TOP)/8_eco.odb
 top-post: $(TOP)/8_post.odb
+top-slew: $(TOP)/8_slew.odb
 top-final: $(TOP)/9_final.gds $(TOP)/9_final.png
 
 # The taps are set from the partition's views and its own routed report of clock arrival.
@@ -217,10 +218,20 @@ $(TOP)/8_post.odb: $(TOP)/8_post.sum $(TOP)/8_eco.odb
 	@cat $(TOP)/reports/8_post_before.rpt $(TOP)/reports/8_post.rpt
 	@grep "post swap" $(TOP)/8_post.log
 
-$(TOP)/9_final.sum: $(TOP)/8_post.sum FORCE
+# a last slew pass on the swapped top's extraction, with only the touched nets routed again
+$(TOP)/8_slew.sum: $(TOP)/8_post.sum FORCE
+	@$(call stage_sum,$< flow/txf_top/slew_route.tcl flow/txf_top/eco_slew.tcl flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS))
+
+$(TOP)/8_slew.odb: $(TOP)/8_slew.sum $(TOP)/8_post.odb
+	@echo "txf_top 8_slew"
+	@$(call run_stage,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/txf_top/slew_route.tcl,$(TOP)/8_slew.log)
+	@cat $(TOP)/reports/8_slew_before.rpt $(TOP)/reports/8_slew_repair.rpt $(TOP)/reports/8_slew.rpt $(TOP)/reports/8_slew_after_ss.rpt
+	@grep "Number of violations" $(TOP)/8_slew.log | tail -1
+
+$(TOP)/9_final.sum: $(TOP)/8_slew.sum FORCE
 	@$(call stage_sum,$< flow/txf_top/final.tcl flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl flow/txf_top/gds.py $(SC)/9_final.sum,$(TOP_ENV) SC_VIEW_LEF=$(TOP_SC_VIEW_LEF))
 
-$(TOP)/9_final.odb: $(TOP)/9_final.sum $(TOP)/8_post.odb
+$(TOP)/9_final.odb: $(TOP)/9_final.sum $(TOP)/8_slew.odb
 	@echo "txf_top 9_final"
 	@$(call run_stage,$(TOP_ENV) SC_VIEW_LEF=$(TOP_SC_VIEW_LEF) $(top_openroad) flow/txf_top/final.tcl,$(TOP)/9_final.log)
 	@cat $(TOP)/reports/9_final.rpt

@@ -1,6 +1,6 @@
 source flow/corners.tcl
 source flow/txf_top/stage_report.tcl
-load_stage 8_post.odb
+load_stage 8_slew.odb
 
 # the partition gets back the M5 obstructions of its view, which the routers saw as block obstructions
 source flow/txf_top/partitions.tcl

@@ -688,7 +688,7 @@ obstructions and obstructs M5 over each partition while it routes
 (runs/txf_top_grt_2.rst). The final stage gives the partition in the database its
 view's M5 obstructions back, so that the layout's partition is the view itself.
 
-The top is routed in four stages, each with a database of its own:
+The top is routed in five stages after the tree, each with a database of its own:
 
 - Global route (``8_grt``): pin access, then fifteen rounds of congestion repair
   with the clock nets on M4 to M7. There is no repair on global-route parasitics:
@@ -701,14 +701,26 @@ The top is routed in four stages, each with a database of its own:
   11,516 (runs/txf_top_grt_6.rst).
 - Detailed route (``8_route``), twelve threads, with M5 obstructed over the
   partitions as in global routing.
-- ECO (``8_eco``) on the routed top's own extraction: a cell on a failing setup
-  path at SS goes from RVT to the LVT cell of the same layout, which needs no new
-  wire; a round that makes hold at FF worse is taken back. On the routed database
-  an incremental global route of the 8,006 nets that a repair with new cells had
-  touched had not ended after 40 minutes, so new cells are added before the
-  detailed route only. Extraction drops the detailed router's patches from the
+- ECO (``8_eco``) on the routed top's own extraction: threshold swaps on failing
+  setup paths at SS (RVT to the LVT cell of the same layout, no new wire; a round
+  that makes hold worse is taken back), the tap chains set again, a slew and load
+  pass, setup and hold repair with new cells, a second slew pass on a global route
+  of the repaired top, and a detailed route of every signal net. With only the
+  changed nets and those of the cells beside them routed again (16,004 nets
+  beside 1,323 new or resized cells), the detailed router stopped on a scan-enable
+  pin without an access point (DRT-1231).
+- Threshold swaps (``8_post``) on the extraction of the ECO stage's route, with
+  no new wire: cells on paths under 10 ps of setup at SS from RVT to LVT and then
+  to SLVT (clock cells excepted), hold by LVT to RVT, and the drivers of pins over
+  310 ps at SS to SLVT. Extraction drops the detailed router's patches from the
   database in memory, so the swaps are applied to the routed database read again,
   and that copy is the stage's result.
+- Last slew pass (``8_slew``) on the same extraction: a net with a pin over
+  290 ps at SS gets a larger driver, or a buffer halfway to its loads where the
+  wire itself is slow; the new cells alone are legalized and only the nets of
+  new, resized or moved cells are routed again. After the ECO stage's route of
+  every net, 13 pins on six north-band nets had read 0.32 to 0.36 ns at SS against
+  the 0.32 ns limit (runs/release_4.rst).
 - Final (``9_final``): fillers, checks, extraction, and the GDS with each
   partition's own layout merged in.
 

@@ -85,3 +85,5 @@ txf_top_grt_10,txf_top,global route (SLVT clock cells),-0.0199,-0.1312,-0.0499,0
 release_4,all four,clean-checkout make signoff SIGNOFF_ARGS=--record,0.0083,0.0,0.0063,0,0,5569.7,a0ca427,4 h 7 min; txf_sc and txf_sc_eco SIGNOFF PASS; txf_top and txf_top_eco FAIL on the stale pending row txf_top:slack alone (timing passes) and OPEN on 13 slews at SS worst 0.358 ns; hand-off built
 txf_top_flat_6,both,flat timing (release_4 build),0.0138,0.0,0.0034,,,,a0ca427,setup +13.8 ps at SS; hold at FF +3.4 ps func and shift; with the ECO partition +12.4 +3.2 and +4.3 ps; passes
 txf_top_slew_1,txf_top,8_slew and 9_final on the release_4 build; signoff,0.0074,0.0,0.0062,0,0,5572.2,42f9411,last slew stage: 17 nets over 290 ps repaired (3 resized; 13 split with 20 buffers); routing 0 violations in 24.7 min; sign-off electrical 13 of 13 pass worst 0.288 ns at SS (was 13 pins over; worst 0.358 ns); whole top run 28 passed; levels and record failed as the build held no partition sign-off run
+release_5,all four,clean-checkout make signoff SIGNOFF_ARGS=--record,0.0092,0.0,0.0051,0,0,5573.2,42f9411,4 h 21 min; SIGNOFF PASS at txf_sc txf_sc_eco txf_top and txf_top_eco; top slews 0 (worst 0.290 ns at SS); project scripts fail only on the listed insertion and tap-skew misses; hand-off built
+txf_top_flat_7,both,flat timing (release_5 build),0.0139,0.0,0.0021,,,,42f9411,setup +13.9 ps at SS; hold at FF +2.1 ps func and +2.8 ps shift; with the ECO partition +13.0 +2.5 and +3.0 ps; passes

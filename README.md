@@ -10,36 +10,32 @@ crossbar, the superframe controller and the register file.
 
 ![txf_sc, routed](doc/images/txf_sc_routed.png)
 
-![txf_top, routed in the release_4 run at commit a0ca427: partitions outlined, the north band (drawn in two halves), channel repeaters and clock tree coloured by unit](doc/images/txf_top_routed.png)
+![txf_top, routed in the release 1.1 run (release_5) at commit 42f9411: partitions outlined, the north band (drawn in two halves), channel repeaters and clock tree coloured by unit](doc/images/txf_top_routed.png)
 
 The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst`,
 `doc/integration.rst`). Runs and their records are in `runs/`.
 
 ## Status
 
-**Release 1.0 is commit 56216c0** (runs/release_3.rst). The latest clean-checkout `make signoff` of all
-four levels ran at **commit a0ca427** (runs/release_4.rst, 4 h 7 min, hand-off included), with every
-clock cell in SLVT and the top's tap chains set again on the routed extraction. Its figures fill the
-table below unless another run is named. It signs off the partition and its late-change ECO. The top
-is **not signed off**: its timing now passes at every corner and mode, and 13 slews stay open, listed
-in `signoff/pending` after five attempts. The run's top verdict reads FAIL because the pending row of
-the slack check, under which nothing failed any more, was still in the commit; the row has been
-removed since. `signoff run signoff/txf_top.toml --only slack` on that run's build with the new
-pending list then read 36 of 36 items passed; the other checks were not run again. The RTL is frozen at commit
-0a18909; the late change is a patch in `eco/` applied to a copy.
+**Release 1.1 is commit 42f9411** (runs/release_5.rst): the clean-checkout `make signoff` of all four
+levels at that commit (4 h 21 min, hand-off included) gives **SIGNOFF PASS at txf_sc, txf_sc_eco,
+txf_top and txf_top_eco**. Its figures fill the table below unless another run is named. The
+project's own scripts pass except two listed misses after three attempts each: the partition's
+clock insertion and the top's tap skew (`signoff/pending`). Release 1.0 (commit 56216c0,
+runs/release_3.rst) did not sign off the top. The RTL is frozen at commit 0a18909; the late change
+is a patch in `eco/` applied to a copy.
 
 - **txf_sc: SIGNOFF PASS**, 28 checks (setup +33.9 ps at SS, hold +9.5 ps at FF).
 - **txf_sc_eco: SIGNOFF PASS**, 29 checks (setup +25.2 ps, hold +9.3 ps).
-- **txf_top: SIGNOFF FAIL** in that run on the stale row alone, electrical open. Setup +8.3 ps at SS
-  and hold +6.3 ps at FF pass, as do clocks (port skew 31.0 ps), LVS, IR drop (1.65%), DRC, routing,
-  gate simulation, crossings, equivalence and mutants. Open: 13 pins over the 0.32 ns slew limit at
-  SS (7 at TT, 2 at FF), worst 0.358 ns, on four north-band nets whose small drivers reach loads 50 to
-  85 um away after the ECO stage's route.
-- **txf_top_eco**: the same, 28 checks passed, [frozen] among them.
-- **Flat timing passes**: setup +13.8 ps at SS; hold at FF +3.4 ps in func and shift (+12.4, +3.2
-  and +4.3 ps with the ECO partition).
-- Release 1.0 (56216c0) missed setup by 2.2 ps on lane 4's port paths and had 38 slews; release_2
-  (45f7cd6) missed hold by 9.4 ps and release_1 (a928665) setup by 70.2 ps on the same paths.
+- **txf_top: SIGNOFF PASS**, 29 checks (setup +9.2 ps at SS, hold +5.1 ps at FF, no slew over the
+  limit, worst 0.290 ns at SS; port skew 12.8 ps in func; IR drop 1.65%).
+- **txf_top_eco: SIGNOFF PASS**, 30 checks, [frozen] among them.
+- **Flat timing passes**: setup +13.9 ps at SS; hold at FF +2.1 ps in func and +2.8 ps in shift
+  (+13.0, +2.5 and +3.0 ps with the ECO partition).
+- What closed the top: a last slew stage after the threshold swaps (`8_slew`,
+  flow/txf_top/slew_route.tcl) that splits or resizes the drivers of nets over 290 ps on the routed
+  extraction and routes only the touched nets again (runs/txf_top_slew_1.rst). The run before it,
+  release_4 at a0ca427, left 13 slews at SS, worst 0.358 ns (runs/release_4.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -49,32 +45,32 @@ pending list then read 36 of 36 items passed; the other checks were not run agai
 | bench runs | all pass | 11 of 11 (top), 3 of 3 (partition bench); 15 of 15 on the patched RTL | `make ci`, runs/txf_sc_eco_bench_1.rst |
 | mutants | 26 of 30 and 14 of 20 (control) | txf_sc 27 of 30 and 18 of 20 by its own bench, txf_top 29 of 30 and 19 of 20 | runs/txf_top_mutants_1.rst, runs/release_1.rst |
 | coverage | 90% of lines and branches | txf_sc 99.8% / 99.4%, txf_top 99.4% / 99.1% | `make ci` |
-| txf_sc setup at SS, routed and extracted | 0 ps | +33.9 ps | runs/release_4.rst |
-| txf_sc hold at FF | 0 ps | +9.5 ps | runs/release_4.rst |
-| txf_sc port skew at SS | at most 50 ps | 22.7 ps | runs/txf_sc_signoff_7.rst |
-| txf_sc IR drop | 0.8% (level's share) | 0.79% VSS, 0.69% VDD (estimate, macro power assumed) | runs/txf_sc_signoff_7.rst |
-| txf_sc DRC, LVS | clean | clean in every judged rule | runs/release_4.rst |
-| partition die area | 6,010 to 6,480 um2 | 6,205.8 um2 (83.862 x 74.000 um) | runs/release_4.rst |
-| partition utilization, routed | 53% +- 2 | 53.1% | `make target-utilization`, runs/release_4.rst |
+| txf_sc setup at SS, routed and extracted | 0 ps | +33.9 ps | runs/release_5.rst |
+| txf_sc hold at FF | 0 ps | +9.5 ps | runs/release_5.rst |
+| txf_sc port skew at SS | at most 50 ps | 26.4 ps | runs/release_5.rst |
+| txf_sc IR drop | 0.8% (level's share) | 0.79% VSS, 0.69% VDD (estimate, macro power assumed) | runs/release_5.rst |
+| txf_sc DRC, LVS | clean | clean in every judged rule | runs/release_5.rst |
+| partition die area | 6,010 to 6,480 um2 | 6,205.8 um2 (83.862 x 74.000 um) | runs/release_5.rst |
+| partition utilization, routed | 53% +- 2 | 53.1% (53.8% with the ECO) | `make target-utilization`, runs/release_5.rst |
 | plain channels | at most 12 um | 11.90 um | `make target-channels` |
-| SLVT share | at most 28% of cells | 3.7% (partition), 2.8% (top), clock cells only | `make target-slvt`, runs/release_4.rst |
-| partition insertion delay at SS | 200 ps (specification) | 251.3 ps from the pin (**miss**; 288.6 ps as the run's own script counted it, with the pin's driving cell) | `make target-insertion`, runs/release_4.rst, runs/txf_sc_clock_vt_1.rst |
-| partition port registers (review R14) | within 10 ps of each other | 17.5 to 21.7 ps (**miss**) | runs/txf_sc_port_clock_1.rst |
-| late change, txf_sc_eco | same limits, frozen cells held | SIGNOFF PASS; setup +25.2 ps, hold +9.3 ps | runs/release_4.rst, runs/txf_sc_eco_1.rst |
-| top clock to partition pins at SS | at most 400 ps | 421.7 to 453.3 ps on the flow's extraction (**miss**) | runs/release_4.rst |
-| top and port registers to their targets at SS and FF | within 20 ps and 10 ps | 22 misses at SS (16 of them the 400 ps budget above) and 2 at FF on the routed top (**miss**) | `make targets`, runs/release_4.rst |
-| txf_top global route | no overflow, timing nearly met | no overflow | runs/txf_top_grt_9.rst, runs/release_4.rst |
-| txf_top detailed route | no violation | 0; 0 again after the ECO stage's route; none in sign-off | runs/release_4.rst |
-| longest lane hop | at most four pitches (375 um) | 419.7 um (**miss**) | runs/txf_top_grt_9.rst, runs/release_4.rst (`reports/8_grt_hops.rpt`) |
+| SLVT share | at most 28% of cells | 3.7% (partition), 3.0% (top) | `make target-slvt`, runs/release_5.rst |
+| partition insertion delay at SS | 200 ps (specification) | 251.3 ps from the pin (**miss**) | `make target-insertion`, runs/release_5.rst, runs/txf_sc_clock_vt_1.rst |
+| partition port registers (review R14) | within 10 ps of each other | 20.4 ps at SS (**miss**) | `make target-insertion`, runs/release_5.rst, runs/txf_sc_port_clock_1.rst |
+| late change, txf_sc_eco | same limits, frozen cells held | SIGNOFF PASS; setup +25.2 ps, hold +9.3 ps | runs/release_5.rst, runs/txf_sc_eco_1.rst |
+| top clock to partition pins at SS | at most 400 ps | 422.4 to 454.6 ps on the flow's extraction (**miss**) | runs/release_5.rst |
+| top and port registers to their targets at SS and FF | within 20 ps and 10 ps | 22 misses at SS (16 of them the 400 ps budget above) and 2 at FF on the routed top (**miss**) | `make targets`, runs/release_5.rst |
+| txf_top global route | no overflow, timing nearly met | no overflow | runs/txf_top_grt_9.rst, runs/release_5.rst |
+| txf_top detailed route | no violation | 0; 0 again after the ECO stage's and the slew stage's routes; none in sign-off | runs/release_5.rst |
+| longest lane hop | at most four pitches (375 um) | 419.7 um (**miss**) | runs/txf_top_grt_9.rst, runs/release_5.rst (`reports/8_grt_hops.rpt`) |
 | die | 765 x 102 um (plan) | 765.990 x 108.000 um (**miss**) | runs/txf_top_grt_9.rst |
-| txf_top floorplan check | every rule | passes | `make top-floorplan-check`, runs/release_4.rst |
-| txf_top setup at SS | 0 ps | +8.3 ps | runs/release_4.rst |
-| txf_top hold at FF | 0 ps | +6.3 ps | runs/release_4.rst |
-| txf_top slew and capacitance | within the limits | 13 slews over 0.32 ns at SS, worst 0.358 ns (**miss**); no load over its limit | runs/release_4.rst |
-| txf_top clocks, LVS, IR drop | pass | pass (port skew 31.0 ps, IR 1.65%) | runs/release_4.rst |
-| txf_top DRC and routing | no class beyond a stock block's | none judged, no routing rule broken | runs/release_4.rst |
-| flat timing, func and shift at SS and FF | met | setup +13.8 ps at SS; hold at FF +3.4 ps in func and shift; with the ECO partition +12.4, +3.2 and +4.3 ps | runs/release_4.rst |
-| cells, whole design | about 194,000 (estimate) | about 136,500 (8 x 12,849 routed + 33,763) | runs/release_4.rst |
+| txf_top floorplan check | every rule | passes | `make top-floorplan-check`, runs/release_5.rst |
+| txf_top setup at SS | 0 ps | +9.2 ps | runs/release_5.rst |
+| txf_top hold at FF | 0 ps | +5.1 ps | runs/release_5.rst |
+| txf_top slew and capacitance | within the limits | none over; worst slew 0.290 ns at SS, worst load 14.6 fF of 23.04 | runs/release_5.rst |
+| txf_top clocks, LVS, IR drop | pass | pass (port skew 12.8 ps in func, 31.2 ps in shift; IR 1.65% VDD, 1.42% VSS) | runs/release_5.rst |
+| txf_top DRC and routing | no class beyond a stock block's | none judged, no routing rule broken | runs/release_5.rst |
+| flat timing, func and shift at SS and FF | met | setup +13.9 ps at SS; hold at FF +2.1 ps in func, +2.8 ps in shift; with the ECO partition +13.0, +2.5 and +3.0 ps | runs/release_5.rst |
+| cells, whole design | about 194,000 (estimate) | about 136,600 (8 x 12,849 routed + 33,790) | runs/release_5.rst |
 | SRAMs | 48 | 48 (32 regfiles, 16 parameter macros) | |
 
 ## Closed and open
@@ -90,35 +86,32 @@ Closed:
 - The late change: specification, reference model cases, `eco/` patches, the testbench on the patched
   RTL, and the ECO on the routed partition: SIGNOFF PASS in the clean-checkout run.
 - The top's revised floorplan, its global route without overflow and detailed route without
-  violations. In the release_4 run the top's setup, hold, clocks, LVS, IR drop, DRC and routing
-  pass sign-off, and flat timing passes in func and shift at SS and FF, with either partition
-  (runs/release_4.rst).
+  violations, and SIGNOFF PASS at txf_top and txf_top_eco in the release 1.1 run, with flat timing
+  passing in func and shift at SS and FF with either partition (runs/release_5.rst).
+- The top's slews: the last slew stage took the 13 pins over the limit in release_4 to none
+  (runs/txf_top_slew_1.rst, runs/release_5.rst).
 - The flow's timing of port paths equals sign-off's (runs/txf_top_route_7.rst).
 - `make handoff` builds GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and the SDC
   of each mode for both levels, the per-partition port budgets from the floorplan, and the ECO
-  partition's database and views, in `build/handoff/` (built in the release 1.0 and release_4 runs).
+  partition's database and views, in `build/handoff/` (built in the release 1.0, release_4 and release 1.1 runs).
 
 Open (rows of `signoff/pending` where they are misses of a check):
 
-- The top is not signed off: in the release_4 run (a0ca427) txf_top and txf_top_eco stay open on
-  13 slews at SS, worst 0.358 ns (`txf_top:electrical`), after five attempts. They hang on four
-  north-band nets whose small drivers reach loads 50 to 85 um away after the ECO stage's route of
-  every net; a larger driver or a split after the last route, which needs new cells and a route of
-  those nets, was not tried (runs/release_4.rst).
-- That run's top verdict was FAIL on the pending row of the slack check, under which nothing failed;
-  the row has been removed, and the slack check alone, run again on that build, passes 36 of 36.
 - The die is 108 um high against the plan's 102 um: a band of 22 or 25 um did not route with the
   lane words at fixed rows (runs/txf_top_grt_9.rst).
-- The top's clock reaches the partition pins at 421.7 to 453.3 ps at SS against 400 ps, and the
+- The top's clock reaches the partition pins at 422.4 to 454.6 ps at SS against 400 ps, and the
   partition's own insertion is 251.3 ps from its pin at its slowest sink against 200 ps
   (`clock_insertion`, `tap_skew`, three attempts each). On the routed top the project's tap-skew
   check misses 22 targets at SS (16 of them pin and head arrivals) and 2 at FF. The chains are set
   again on the first detailed route, but the ECO stage routes every net again and moves the pins by
-  up to 24 ps after that (runs/release_4.rst).
-- The partition's port registers spread over 17.5 to 21.7 ps against the 10 ps of R14.
+  up to 24 ps after that (runs/release_4.rst, runs/release_5.rst).
+- The partition's port registers spread over 20.4 ps at SS against the 10 ps of R14.
 - The longest lane hop is 419.7 um against the 375 um reach.
-- Repeatability: the partition's figures were the same to the digit in release_2 and release_3. The
-  flow changed before each later run, so neither level's repeatability has been measured since.
+- Repeatability: the partition's figures were the same to the digit in release_2 and release_3, and
+  again in release_4 and release_5 (its final report is the same file). The top is not: with the
+  same inputs to every stage up to the ECO stage, release_5's global route read hold 0.1 ps apart
+  from release_4's, and the ECO stage's route ended differently (14 pins over 0.32 ns after the
+  swaps against 13). The cause was not looked for.
 - The partition's flow still reads its SDC before its parasitics, which the top's no longer does;
   the partition signs off with 9.5 ps of hold, and its stages were not read for the difference.
 - Mutants: at the top, a datapath clock gate's test enable stuck at 0 and the sequencer's next
@@ -132,8 +125,9 @@ Open (rows of `signoff/pending` where they are misses of a check):
   `pop_matches_schedule` at the first clock edge, since it does not hold assertions off before its
   first reset (runs/txf_top_mutants_2.rst); signoff never runs it from a random start.
 
-The figures in the table come from the runs it names: the release_4 run at commit a0ca427
-(runs/release_4.rst) or, where named, runs/release_3.rst (release 1.0, 56216c0), runs/release_2.rst at
+The figures in the table come from the runs it names: the release 1.1 run at commit 42f9411
+(runs/release_5.rst) or, where named, runs/release_4.rst at a0ca427, runs/release_3.rst (release
+1.0, 56216c0), runs/release_2.rst at
 45f7cd6, runs/release_1.rst at a928665 and earlier runs.
 
 ## Running

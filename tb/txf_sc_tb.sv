@@ -718,7 +718,10 @@ module txf_sc_tb;
     if (drops != 1) fail($sformatf("%0d words dropped, expected one", drops));
   endtask
 
+  // The design's assertions judge from the end of the first reset, because before the reset
+  // register has taken the pin a random start leaves the data path in an arbitrary state.
   initial begin
+    $assertoff(0, dut);
     if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
     if (!$value$plusargs("round_trip=%d", round_trip)) round_trip = 6;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
@@ -740,6 +743,7 @@ module txf_sc_tb;
 
     @(negedge clk_core);
     core_reset(4);
+    $asserton(0, dut);
     case (test_name)
       "registers": test_registers();
       "traffic": test_traffic();

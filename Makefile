@@ -12,6 +12,7 @@ include scripts/targets.mk
 include scripts/sims.mk
 include scripts/flat.mk
 include eco/eco.mk
+include scripts/repeat.mk
 include ci.mk
 
 # Every level from a clean checkout to GDS, the late change's ECO on the routed partition, the
@@ -26,6 +27,8 @@ SIGNOFF_ARGS ?=
 # The partition's two sign-off runs go beside the top's build, and the top's two beside each other;
 # each build runs one stage at a time, so that its stages repeat at their pinned thread counts.
 signoff:
+	mkdir -p build
+	{ date -u +%FT%TZ; git rev-parse HEAD; grep -m1 "model name" /proc/cpuinfo; grep -m1 flags /proc/cpuinfo; nproc; uname -r; } > build/host.txt
 	$(MAKE) sc-final sc-views sc-eco sc-eco-views
 	status=0; \
 	$(MAKE) -k -j3 signoff-sc signoff-sc-eco signoff-top-build || status=1; \

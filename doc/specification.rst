@@ -593,6 +593,16 @@ global route), and from the middle every lane and the west block lie within
 about 390 um. Its output reaches each column through a BUFx12f tap, as
 ``scan_en`` does.
 
+``test_mode`` reaches each partition pin through a BUFx12f tap of its own column
+as well. Both sign-off modes hold it constant, so no slew check reads it, but it
+switches on every entry into test and every exit from it, and a glitch on it
+opens every clock gate of the data path. Without the taps its 700 um net
+reached the partition pins at 1.6 to 4.8 ns at SS in the release 1.1 run. The
+flow's slew reports and its slew repair read every net, those held constant in
+sign-off included, and the final stage of each level lists the nets behind
+``scan_en`` and ``test_mode`` with their worst slew
+(``reports/9_final_case_nets.rpt``). No other port is held by case analysis.
+
 The longest wire that must be crossed in one cycle is the broadcast from a lane
 input register to the station four partitions away, 4 x 104 = 416 um. With LVT
 repeaters at 100 um intervals and about 55 ps each at SS it takes about 230 ps,

@@ -253,7 +253,9 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_placement
 }
 
-estimate_parasitics -placement
+# the port budgets count from the mean arrival that the SDC finds when it is read, so it is read
+# again once the placement's parasitics are in, as sign-off reads it after its extraction
+constrain_with estimate_parasitics -placement
 report_clock_latency -scenes ss > $out/reports/7_cts_latency_before_repair.rpt
 
 # both corners at once, setup with room for routing, hold with room for extraction; the kit's hold
@@ -273,7 +275,7 @@ global_connect
 write_db $out/7_cts.odb
 
 # reports
-estimate_parasitics -placement
+constrain_with estimate_parasitics -placement
 foreach corner {ss ff} {
   report_clock_latency -scenes $corner > $out/reports/7_cts_latency_$corner.rpt
 }

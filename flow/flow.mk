@@ -4,7 +4,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
-THREADS ?= 8
+# Thread counts are pinned, here and at each level, since a stage repeats exactly only at the
+# same count; so is Python's string hashing, for any script that walks a set.
+THREADS := 8
+export PYTHONHASHSEED := 0
 
 .PHONY: FORCE sc-synth sc-floorplan sc-pdn sc-scan sc-gpl sc-place sc-abstract sc-cts sc-route sc-final sc-views sc-handoff sc-clean
 

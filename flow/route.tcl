@@ -11,8 +11,9 @@ global_route -congestion_report_file $out/reports/8_grt_congestion.rpt -verbose
 
 # repair on global-route parasitics at both corners, placing and routing the changes incrementally;
 # setup repair takes buffers out of the scan_en tree, which the flow times at the core clock, so the
-# slew and fanout repair runs again after it
-estimate_parasitics -global_routing
+# slew and fanout repair runs again after it. The SDC is read again once the parasitics are in, so
+# that the port budgets count from the mean clock arrival that sign-off finds (constrain_with).
+constrain_with estimate_parasitics -global_routing
 global_route -start_incremental
 set_max_fanout 24 [current_design]
 repair_design
@@ -25,7 +26,7 @@ join_fences $known
 evict_from_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/8_grt_congestion_incremental.rpt
-estimate_parasitics -global_routing
+constrain_with estimate_parasitics -global_routing
 stage_report 8_grt
 write_db $out/8_grt.odb
 

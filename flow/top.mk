@@ -69,7 +69,7 @@ $(TOP)/1_synth.sum: FORCE
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.sum
 	@echo "$(notdir $@)"
-	@$(call run_stage,$(call synth_env,txf_top,$(TOP_FILES),$(TOP_BLACKBOXES),$(TOP_PERIOD)) KEEP_REGISTERS=1 $(YOSYS) -c flow/synth.tcl,$(TOP)/1_synth.log)
+	@$(call run_stage,$(call synth_env,txf_top,$(TOP_FILES),$(TOP_BLACKBOXES),$(TOP_PERIOD)) OUT=$(TOP) KEEP_REGISTERS=1 $(YOSYS) -c flow/synth.tcl,$(TOP)/1_synth.log)
 	@grep -A3 "Chip area" $(TOP)/reports/1_synth_stat.rpt; cat $(TOP)/reports/1_synth_vt.rpt
 
 # The global router counts less than half the M6 tracks over a block whose LEF obstructs M5, the
@@ -229,7 +229,7 @@ $(TOP)/8_slew.odb: $(TOP)/8_slew.sum $(TOP)/8_post.odb
 	@grep "Number of violations" $(TOP)/8_slew.log | tail -1
 
 $(TOP)/9_final.sum: $(TOP)/8_slew.sum FORCE
-	@$(call stage_sum,$< flow/txf_top/final.tcl flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl flow/txf_top/gds.py $(SC)/9_final.sum,$(TOP_ENV) SC_VIEW_LEF=$(TOP_SC_VIEW_LEF))
+	@$(call stage_sum,$< flow/txf_top/final.tcl flow/case_nets.tcl flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl flow/txf_top/gds.py $(SC)/9_final.sum,$(TOP_ENV) SC_VIEW_LEF=$(TOP_SC_VIEW_LEF))
 
 $(TOP)/9_final.odb: $(TOP)/9_final.sum $(TOP)/8_slew.odb
 	@echo "txf_top 9_final"

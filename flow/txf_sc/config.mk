@@ -28,7 +28,7 @@ SC_PLACE = DENSITY=0.62 SCAN_CHAINS=2 FENCES_TCL=flow/txf_sc/fences.tcl \
   SPARE_GROUPS="marker_insert=u_marker_insert.* read_address=u_interleaver.*read_*" \
   IMAGE_RESOLUTION=0.18
 
-SC_ENV = $(call pnr_env,txf_sc,$(SC_SDC)) $(SC_FLOORPLAN) $(SC_PDN) $(SC_PLACE)
+SC_ENV = $(call pnr_env,txf_sc,$(SC_SDC)) $(SC_FLOORPLAN) $(SC_PDN) $(SC_PLACE) OUT=$(SC)
 
 sc-synth: $(SC)/1_synth.v
 sc-floorplan: $(SC)/2_floorplan.odb
@@ -51,7 +51,7 @@ $(SC)/1_synth.sum: FORCE
 
 $(SC)/1_synth.v: $(SC)/1_synth.sum
 	@echo "txf_sc 1_synth"
-	@$(call run_stage,$(call synth_env,txf_sc,$(SC_FILES),$(SC_BLACKBOXES),$(SC_PERIOD)) \
+	@$(call run_stage,$(call synth_env,txf_sc,$(SC_FILES),$(SC_BLACKBOXES),$(SC_PERIOD)) OUT=$(SC) \
 	  $(YOSYS) -c flow/synth.tcl,$(SC)/1_synth.log)
 	@cat $(SC)/reports/1_synth_vt.rpt
 
@@ -114,7 +114,7 @@ $(SC)/8_route.odb: $(SC)/8_route.sum $(SC)/7_cts.odb
 	@grep -E "GRT-0101|Total .*Overflow" -A0 $(SC)/8_route.log | tail -2; grep "Number of violations" $(SC)/8_route.log | tail -1
 
 $(SC)/9_final.sum: $(SC)/8_route.sum FORCE
-	@$(call stage_sum,$< flow/final.tcl flow/gds.py,)
+	@$(call stage_sum,$< flow/final.tcl flow/case_nets.tcl flow/gds.py,)
 
 $(SC)/9_final.odb: $(SC)/9_final.sum $(SC)/8_route.odb
 	@echo "txf_sc 9_final"

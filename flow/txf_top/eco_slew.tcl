@@ -17,8 +17,9 @@
 # hold repairs, and on the global route of the repaired top (every net, new ones included) before
 # its detailed route. With the first pass alone, aimed at 280 ps, 83 pins were over the limit at
 # SS after the route: nets of the setup and hold repairs and nets whose route had changed.
-# A net into a partition pin alone is left out: the only such net, test_mode, is held constant by
-# case analysis in every mode and has no slew limit to meet in sign-off.
+# Every signal net is judged, those that sign-off's modes hold constant included (scan_en and
+# test_mode, flow/case_nets.tcl), since a long static net with a slow edge is the most exposed to
+# coupled noise.
 
 set eco_slew_target 260
 set eco_slew_cluster 10
@@ -239,17 +240,15 @@ proc eco_slew_repair {{target ""} {tag 8_eco_slew}} {
   set lines {}
   foreach net [dict keys $violators] {
     set driver ""
-    set block_loads 0
     set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       } elseif {[$iterm isInputSignal]} {
         incr loads
-        incr block_loads [[[$iterm getInst] getMaster] isBlock]
       }
     }
-    if {$driver eq "" || $loads == $block_loads || [$net getSigType] eq "CLOCK"} {
+    if {$driver eq "" || [$net getSigType] eq "CLOCK"} {
       lappend skipped [$net getName]
       continue
     }

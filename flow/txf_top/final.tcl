@@ -31,4 +31,8 @@ report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap 
 report_checks -path_delay min -scenes ff -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/reports/9_final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/9_final_electrical.rpt
 top_stage_report 9_final
+
+# the constant nets that sign-off's slew check does not read
+source flow/case_nets.tcl
+case_net_report 9_final {scan_en test_mode} 320
 top_path_report 9_final

@@ -73,6 +73,13 @@ set port_buffer [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSigna
 strip_buffers [[$port_buffer findITerm Y] getNet]
 column_taps [[$port_buffer findITerm Y] getNet] scan_en_tap
 
+# test_mode taps. Sign-off holds test_mode constant in both modes and never reads its slew, but
+# unbuffered its 700 um net reached the partition pins at 1.6 to 4.8 ns at SS (runs/release_5.rst).
+set net [[$block findBTerm test_mode] getNet]
+set port_buffer [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+strip_buffers [[$port_buffer findITerm Y] getNet]
+puts "test_mode: [column_taps [[$port_buffer findITerm Y] getNet] test_mode_tap] column taps"
+
 # core reset taps, behind the synchronizer's output
 set core_reset [$block findInst {core_rst_n$_DFF_PN0_}]
 if {$core_reset eq "NULL"} {

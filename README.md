@@ -150,6 +150,7 @@ placement with its checks, `signoff run --early` at both levels and the floorpla
 | `make eco-bench` | both testbenches on the RTL with the late change (`eco/*.patch` applied to copies in `build/eco`) |
 | `make sc-eco`, `make sc-eco-views` | the late change as an ECO on the routed partition, with its GDS and views |
 | `make top-eco-gds`, `make signoff-eco`, `make flat-timing-eco` | the frozen top's GDS with the ECO partition, the sign-off of both ECO levels, flat timing with the ECO partition |
+| `make repeat-top STAGE=S`, `make repeat-sc STAGE=S`, `make repeat-top-all` | stage S again from the build's own input database into `build/repeat/`, at its pinned thread count, and its outputs compared with the build's (databases as DEF text, netlists, parasitics, reports); `REPEAT_VARY=1` renames one input cell so that the check is seen to fail |
 | `make eco-handoff`, `make top-eco-handoff` | the ECO partition's database and views, and the top's GDS with it, in `build/handoff/` |
 
 The project needs these tools, all installed on the build machine: the `signoff` command (version 1.6d), which is

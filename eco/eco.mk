@@ -96,7 +96,7 @@ $(SC_ECO)/0_start.odb: $(SC)/9_final.odb flow/txf_sc/eco_start.tcl flow/txf_sc/e
 
 # the patch on the frozen routed partition, then the frozen flow's final stage
 $(SC_ECO)/8_route.odb: $(SC_ECO)/eco_patch.tcl $(SC)/9_final.odb $(SC)/9_final.spef flow/txf_sc/eco_late.tcl \
-  flow/txf_sc/eco_names.tcl
+  flow/txf_sc/eco_names.tcl flow/txf_sc/eco_route.tcl
 	@echo "txf_sc_eco 8_eco"
 	@mkdir -p $(SC_ECO)/reports
 	@$(call run_stage,$(SC_ECO_ENV) $(eco_openroad) flow/txf_sc/eco_late.tcl,$(SC_ECO)/8_eco.log)

@@ -33,7 +33,7 @@ repeat_inputs_top_8_post := 8_eco.odb txf_sc_route.lef
 repeat_inputs_top_8_slew := 8_post.odb 8_post_before.spef txf_sc_route.lef
 repeat_inputs_top_9_final := 8_slew.odb txf_sc_route.lef
 
-REPEAT_TOP_STAGES := 6_grt 7_cts 8_grt 8_route 8_eco 8_post 8_slew 9_final
+REPEAT_TOP_STAGES := 7_cts 8_grt 8_route 8_eco 8_post 8_slew 9_final
 
 # level, stage, build folder, make variable of the folder
 define repeat_stage

@@ -392,5 +392,6 @@ close $report
 write_db $out/8_eco_grt.odb
 
 # detailed route of the new and changed nets; the rest keep their wires
-detailed_route -output_drc $out/reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+source flow/txf_sc/eco_route.tcl
+puts "detailed route attempts: [eco_detailed_route $out/reports/8_eco_drc.rpt]"
 write_db $out/8_route.odb

@@ -440,8 +440,10 @@ set_dont_use $::env(DONT_USE)
 # word gates, whose BUFx2 tree from synthesis then left setup at -60.2 ps at SS; a second setup
 # pass sizes that tree and keeps the hold cells.
 repair_timing -setup -setup_margin 20 -skip_buffer_removal
+
+# No optimize_mirroring at the top: run twice on the same database it flipped a different dozen
+# cells each time (runs/txf_top_repeat_1.rst), and every later stage followed.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 write_db $out/7_cts.odb

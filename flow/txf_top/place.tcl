@@ -382,7 +382,6 @@ for {set round 0} {$round < 5} {incr round} {
   detailed_placement
 }
 puts "logic cells lifted out of the channels: [llength $lifted]"
-optimize_mirroring
 check_placement -verbose
 
 write_db $out/5_2_place.odb

@@ -24,21 +24,27 @@ SIGNOFF_THREADS ?= 4
 # SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 #
-# The partition's two sign-off runs go beside the top's build, and the top's two beside each other;
-# each build runs one stage at a time, so that its stages repeat at their pinned thread counts.
+# The partition's sign-off and its ECO go beside the top's build, and the top's two sign-off runs
+# beside each other; each build runs one stage at a time, so that its stages repeat at their pinned
+# thread counts.
 signoff:
 	mkdir -p build
 	{ date -u +%FT%TZ; git rev-parse HEAD; grep -m1 "model name" /proc/cpuinfo; grep -m1 flags /proc/cpuinfo; nproc; uname -r; } > build/host.txt
-	$(MAKE) sc-final sc-views sc-eco sc-eco-views
+	$(MAKE) sc-final sc-views
 	status=0; \
-	$(MAKE) -k -j3 signoff-sc signoff-sc-eco signoff-top-build || status=1; \
+	$(MAKE) -k -j3 signoff-sc signoff-sc-eco-build signoff-top-build || status=1; \
+	$(MAKE) -k -j1 top-eco-gds eco-handoff top-eco-handoff || status=1; \
 	$(MAKE) -k -j2 signoff-top signoff-top-eco || status=1; \
 	$(MAKE) -k signoff-scripts eco-scripts flat-timing-eco || status=1; \
 	exit $$status
 
-.PHONY: signoff-top-build
+.PHONY: signoff-top-build signoff-sc-eco-build
 signoff-top-build:
-	$(MAKE) -j1 top-final handoff top-eco-gds eco-handoff top-eco-handoff
+	$(MAKE) -j1 top-final handoff
+
+signoff-sc-eco-build:
+	$(MAKE) -j1 sc-eco sc-eco-views
+	$(MAKE) signoff-sc-eco
 
 .PHONY: signoff-sc signoff-top signoff-scripts
 signoff-sc:

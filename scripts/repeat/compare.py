@@ -9,6 +9,8 @@ import sys
 
 SKIPPED_SUFFIXES = (".log", ".png", ".new")
 SKIPPED_NAMES = {"runtimes.txt", "compare.rpt"}
+# lines that carry the time of the run, not its result
+STAMPS = {".spef": "*DATE "}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--build", required=True)
@@ -31,11 +33,11 @@ def outputs(folder):
     return found
 
 
-def first_difference(old, new):
+def first_difference(old, new, stamp=None):
     with open(old, errors="replace") as file:
-        old_lines = file.readlines()
+        old_lines = [line for line in file if not (stamp and line.startswith(stamp))]
     with open(new, errors="replace") as file:
-        new_lines = file.readlines()
+        new_lines = [line for line in file if not (stamp and line.startswith(stamp))]
     diff = list(difflib.unified_diff(old_lines, new_lines, "build", "repeat", n=0))
     changed = sum(1 for line in diff if line[:1] in "+-" and line[:3] not in ("+++", "---"))
     return changed, [line.rstrip("\n")[:160] for line in diff[2:8]]
@@ -70,6 +72,12 @@ for path in files:
     if filecmp.cmp(old, new, shallow=False):
         print(f"same     {path}")
         continue
+    stamp = STAMPS.get(os.path.splitext(path)[1])
+    if stamp:
+        changed, lines = first_difference(old, new, stamp)
+        if changed == 0:
+            print(f"same     {path}: only the {stamp.strip()} line differs")
+            continue
     note = ""
     if path.endswith(".odb"):
         stem = os.path.join(compare_folder, path.replace("/", "_"))

@@ -87,4 +87,6 @@ txf_top_flat_6,both,flat timing (release_4 build),0.0138,0.0,0.0034,,,,a0ca427,s
 txf_top_slew_1,txf_top,8_slew and 9_final on the release_4 build; signoff,0.0074,0.0,0.0062,0,0,5572.2,42f9411,last slew stage: 17 nets over 290 ps repaired (3 resized; 13 split with 20 buffers); routing 0 violations in 24.7 min; sign-off electrical 13 of 13 pass worst 0.288 ns at SS (was 13 pins over; worst 0.358 ns); whole top run 28 passed; levels and record failed as the build held no partition sign-off run
 release_5,all four,clean-checkout make signoff SIGNOFF_ARGS=--record,0.0092,0.0,0.0051,0,0,5573.2,42f9411,4 h 21 min; SIGNOFF PASS at txf_sc txf_sc_eco txf_top and txf_top_eco; top slews 0 (worst 0.290 ns at SS); project scripts fail only on the listed insertion and tap-skew misses; hand-off built
 txf_top_flat_7,both,flat timing (release_5 build),0.0139,0.0,0.0021,,,,42f9411,setup +13.9 ps at SS; hold at FF +2.1 ps func and +2.8 ps shift; with the ECO partition +13.0 +2.5 and +3.0 ps; passes
-txf_sc_bench_seeds_1,txf_sc,bench (random starts 1 to 16),,,,,,,,partition bench stopped on pop_matches_schedule at the first edge from starts 2 and 7; assertions held off until its first reset ends as in the top bench; 16 of 16 starts pass all three runs; mutants 28 of 30 and 19 of 20 unchanged
+txf_sc_bench_seeds_1,txf_sc,bench (random starts 1 to 16),,,,,,,026c364,partition bench stopped on pop_matches_schedule at the first edge from starts 2 and 7; assertions held off until its first reset ends as in the top bench; 16 of 16 starts pass all three runs; mutants 28 of 30 and 19 of 20 unchanged
+txf_top_repeat_1,both,each stage run again from its own input (make repeat-sc / repeat-top),,,,,,,0c73b44,every partition stage (1_synth to 9_final) and the top's 1_synth to 5_2_place and 8_grt repeat exactly; the top's 7_cts did not (optimize_mirroring flipped 12 cells); without the step it repeats (11 of 11 outputs); REPEAT_VARY=1 seen to fail on 3_pdn
+txf_sc_port_paths_1,txf_sc,routed partition timed with the SDC read before and after its parasitics; signoff --only timing,0.0454,0.0,0.0092,,,1865.7,c3d0225,worst port-path hold at FF +5.8 ps (old order) and +11.6 ps (new) against +9.2 ps in sign-off; setup +45.4 ps in all three

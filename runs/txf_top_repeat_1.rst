@@ -68,7 +68,9 @@ and the detailed route, as between release_4 and release_5. The top's placement 
 step and happened to repeat in this pair of runs.
 
 Fix: the top runs no ``optimize_mirroring`` (commit 0c73b44, ``flow/txf_top/place.tcl`` and
-``flow/txf_top/cts.tcl``); it shortened a few wires by a cell width at most. The partition keeps
+``flow/txf_top/cts.tcl``); it shortened a few wires by a cell width at most. With the fix, the top's
+placement and clock-tree stages were built again and ``make repeat-top STAGE=7_cts`` passed, 11 of
+11 outputs the same, the stage taking 521 s. The partition keeps
 the step, since its stages repeated exactly here and its final report has been the same file in
 every release run since release_2. That is a risk that stays listed.
 

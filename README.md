@@ -90,7 +90,14 @@ Closed:
   passing in func and shift at SS and FF with either partition (runs/release_5.rst).
 - The top's slews: the last slew stage took the 13 pins over the limit in release_4 to none
   (runs/txf_top_slew_1.rst, runs/release_5.rst).
-- The flow's timing of port paths equals sign-off's (runs/txf_top_route_7.rst).
+- The flow's timing of port paths equals sign-off's at the top (runs/txf_top_route_7.rst).
+- The partition bench holds the design's assertions off until its first reset ends, as the top
+  bench does, and passes from random starts 1 to 16 (runs/txf_sc_bench_seeds_1.rst).
+- `test_mode` reaches each partition pin through a column tap, as `scan_en` does, and the flow's
+  slew repair and reports read every net, those that sign-off's modes hold constant included
+  (`reports/9_final_case_nets.rpt` at each level).
+- `make repeat-top` and `make repeat-sc` run a stage again and compare its outputs; the top no
+  longer runs `optimize_mirroring`, the one step found not to repeat (runs/txf_top_repeat_1.rst).
 - `make handoff` builds GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and the SDC
   of each mode for both levels, the per-partition port budgets from the floorplan, and the ECO
   partition's database and views, in `build/handoff/` (built in the release 1.0, release_4 and release 1.1 runs).
@@ -107,13 +114,15 @@ Open (rows of `signoff/pending` where they are misses of a check):
   up to 24 ps after that (runs/release_4.rst, runs/release_5.rst).
 - The partition's port registers spread over 20.4 ps at SS against the 10 ps of R14.
 - The longest lane hop is 419.7 um against the 375 um reach.
-- Repeatability: the partition's figures were the same to the digit in release_2 and release_3, and
-  again in release_4 and release_5 (its final report is the same file). The top is not: with the
-  same inputs to every stage up to the ECO stage, release_5's global route read hold 0.1 ps apart
-  from release_4's, and the ECO stage's route ended differently (14 pins over 0.32 ns after the
-  swaps against 13). The cause was not looked for.
-- The partition's flow still reads its SDC before its parasitics, which the top's no longer does;
-  the partition signs off with 9.5 ps of hold, and its stages were not read for the difference.
+- Repeatability: every stage of the partition repeats exactly on one machine, and so does the top
+  up to its global route, in a second run of each stage and in a second build from a clean clone
+  (runs/txf_top_repeat_1.rst, runs/release_6.rst). The top's stages after the global route were
+  not run twice, and no second machine was available, so a difference from the host alone is
+  neither shown nor ruled out. The partition still runs `optimize_mirroring`, which did not repeat
+  at the top; its stages have repeated in every run so far.
+- The partition's flow now reads its SDC again once a stage's parasitics are in. Its worst port
+  path then reads hold at FF 2.4 ps longer than sign-off (+11.6 against +9.2 ps), where it read
+  3.4 ps shorter before (runs/txf_sc_port_paths_1.rst).
 - Mutants: at the top, a datapath clock gate's test enable stuck at 0 and the sequencer's next
   calendar entry always available, which no calendar that the arm accepts reaches from the top's
   ports (the partition bench now catches it); at the partition, three clock-gate conditions that
@@ -121,9 +130,6 @@ Open (rows of `signoff/pending` where they are misses of a check):
   port in every cycle against the design, with the shortest legal resets in and around the gate's
   hold window and runs with `test_mode` at 1, found no difference for any of the five, so none has
   a new test (run record "Mutants of both levels: the survivors compared at the ports").
-- From random starts 2 and 7 the partition bench stops on the gearbox assertion
-  `pop_matches_schedule` at the first clock edge, since it does not hold assertions off before its
-  first reset (runs/txf_top_mutants_2.rst); signoff never runs it from a random start.
 
 The figures in the table come from the runs it names: the release 1.1 run at commit 42f9411
 (runs/release_5.rst) or, where named, runs/release_4.rst at a0ca427, runs/release_3.rst (release

@@ -101,7 +101,9 @@ Architecture review
        delay as sink latency, and the rest is carried in the partition port
        budgets.
      - Partition placement timed with its port budgets, and flat timing
-       across both levels at SS and FF in both modes, not yet run
+       across both levels in both modes (runs/release_5.rst): setup +13.9 ps
+       at SS, and hold at FF +2.1 ps in func and +2.8 ps in shift. With the
+       late change in the partition the figures are +13.0, +2.5 and +3.0 ps.
    * - R8
      - medium
      - A transport register added late on the lane broadcast would lengthen
@@ -136,7 +138,11 @@ Architecture review
        most 20 um apart, with at least 300 stacks per rail. The limit is split
        0.8% to the partition and 2.2% to the top, with bumps assumed on a
        35 um pitch.
-     - The ir check at both levels, not yet run
+     - The ir check, which passes at both levels in runs/release_5.rst. The
+       top reads 1.65% on VDD and 1.42% on VSS against its 2.2%. The
+       partition read 0.79% on VSS and 0.69% on VDD against 0.8%
+       (runs/txf_sc_signoff_7.rst), an estimate, since it rests on the macro
+       power that Liberty and the configuration state.
    * - R11
      - low
      - The count across the middle of the strip left out the read-back and
@@ -193,7 +199,8 @@ The fixed plan was reviewed again in the same way. These cases were found.
        the chip's tree is balanced to the block's registers, so the insertion
        delay does not consume the 450 ps. The specification sets an insertion
        budget at SS (see Specification, Clock tree).
-     - The top's timing after clock tree synthesis, not yet built
+     - The top's sign-off and flat timing (runs/release_5.rst), setup
+       +9.2 ps and +13.9 ps at SS
    * - 5
      - After a short core reset the bridge executes a write that APB has
        already reported as failed.
@@ -221,9 +228,9 @@ Review of the revised floorplan
 After the first full pass the floorplan, the broadcast and the clock structure
 were revised (see Specification, Floorplan and Clock tree). The revision was
 reviewed once in the same way, against the requirements, the plan and the
-figures of that pass, and the plan carries each fix below. The checks that
-cover these findings belong to the first run on the new floorplan, and none of
-them has run yet.
+figures of that pass, and the plan carries each fix below. Each row names
+the run that covers it, in most cases the clean-checkout sign-off run of
+release 1.1 (runs/release_5.rst).
 
 .. list-table::
    :header-rows: 1
@@ -245,11 +252,14 @@ them has run yet.
        clock tree at the middle of the strip, then one stage per partition.
        Each hop is at most about 370 um, and the depth is the same for every
        partition.
-     - The top's global-route report of routed against Manhattan length for
-       every hop (runs/txf_top_grt_8.rst): the longest hop is 577 um, from
-       partition 0's pin stage to the ``pin_map_write`` registers of
-       partitions 5 to 7, beyond the 375 um reach, and routes run up to 4.4
-       times their Manhattan length; open
+     - The hop report of the top's global route (``reports/8_grt_hops.rpt``).
+       The longest hop through repeaters is 419.7 um in the release 1.1 run
+       (runs/release_5.rst) and 421.7 um in runs/release_6.rst, against the
+       375.4 um reach, and stays open. The 577 um hop of
+       runs/txf_top_grt_8.rst was the middle register of the slot-map write
+       enable, placed beside partition 0. It is now anchored with the middle
+       stage and held by the floorplan check, which passes in
+       runs/release_5.rst.
    * - R13
      - high
      - A lane repeater in the band above a partition pulls each lane bit that
@@ -275,12 +285,14 @@ them has run yet.
        within 10 ps of one common arrival, the mean of the partitions' port
        registers, and the partition's port registers within 10 ps of each
        other.
-     - The partition's port skew, 22.7 ps at SS in its sign-off
-       (runs/txf_sc_signoff_7.rst), with its port registers 17.5 to 21.7 ps
-       apart against 10 ps (runs/txf_sc_port_clock_1.rst, open). The top's
-       port registers lie within 8 ps of the common arrival at SS and FF on
-       the placement estimate; the top's clocks check has not been run on
-       the revised floorplan
+     - The top's clocks check passes in runs/release_5.rst, with port skew
+       at SS of 12.8 ps in func and 31.2 ps in shift. The tap-skew check,
+       which holds the top's registers to these windows, misses 22 targets
+       at SS and 2 at FF in the same run and stays open (see R15). The
+       partition's port skew is 23.3 ps at SS in its sign-off in
+       runs/release_6.rst. Its port registers lie 20.4 ps apart at SS in
+       release_5 and 15.6 ps apart in release_6 (``make target-insertion``),
+       against 10 ps, and this miss stays open.
    * - R15
      - medium
      - The partition insertion of 200 ps is 86 ps under the measured 286 ps,
@@ -293,10 +305,16 @@ them has run yet.
        timing views at SS and is checked at FF. The 200 ps stays the target.
        The reach of one cycle is derived again with the derate on the
        unshared clock taken out.
-     - The tree stage's tap table at SS and FF (runs/txf_top_grt_8.rst);
-       hold at FF and setup at SS across the slice-to-partition ports in the
-       top's sign-off and in flat timing have not been run on the revised
-       floorplan
+     - The top's sign-off and flat timing in runs/release_5.rst, which pass
+       across the slice-to-partition ports. Sign-off reads setup +9.2 ps at SS
+       and hold +5.1 ps at FF. Flat timing reads setup +13.9 ps at SS and
+       hold at FF +2.1 ps in func and +2.8 ps in shift, and +13.0, +2.5 and
+       +3.0 ps with the late change. Two misses stay open in the same run.
+       The partition's insertion is 251.3 ps from its pin at SS against
+       200 ps (252.4 ps with the late change). The tap-skew check on the
+       routed top misses 22 targets at SS, 16 of them the 400 ps budget of
+       the partition pins and local heads (reached at 422.4 to 454.6 ps),
+       and 2 at FF.
    * - R16
      - low
      - A die sized for 53% of the routed area reads about 49% at placement,
@@ -305,5 +323,5 @@ them has run yet.
      - 53% is the routed figure. The placed check in CI holds 49% +- 2 (see
        Specification, Cells and area).
      - The floorplan check in CI on the placed partition (49% +- 2), and
-       ``make target-utilization`` on the routed partition, 53.0%
-       (runs/txf_sc_signoff_7.rst)
+       ``make target-utilization`` on the routed partition, 53.1% (53.8%
+       with the late change) in runs/release_5.rst

@@ -19,11 +19,19 @@ The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`, `d
 
 **Release 1.1 is commit 42f9411** (runs/release_5.rst): the clean-checkout `make signoff` of all four
 levels at that commit (4 h 21 min, hand-off included) gives **SIGNOFF PASS at txf_sc, txf_sc_eco,
-txf_top and txf_top_eco**. Its figures fill the table below unless another run is named. The
-project's own scripts pass except two listed misses after three attempts each: the partition's
-clock insertion and the top's tap skew (`signoff/pending`). Release 1.0 (commit 56216c0,
-runs/release_3.rst) did not sign off the top. The RTL is frozen at commit 0a18909; the late change
-is a patch in `eco/` applied to a copy.
+txf_top and txf_top_eco**. The project's own scripts pass except two listed misses after three
+attempts each: the partition's clock insertion and the top's tap skew (`signoff/pending`). Release
+1.0 (commit 56216c0, runs/release_3.rst) did not sign off the top. The RTL is frozen at commit
+0a18909; the late change is a patch in `eco/` applied to a copy.
+
+**Release 1.2 is not yet made.** Its candidate is commit 64e8d10, whose flow reads the partition's
+SDC after its parasitics, buffers `test_mode` across the strip, drops the one top step that did not
+repeat, and retries the partition ECO's route on DRT-1231. Its clean-checkout run
+(runs/release_6.rst) gives SIGNOFF PASS at txf_sc (setup +45.4 ps, hold +9.2 ps) and txf_sc_eco
+(+38.1 and +9.8 ps). The top had reached its ECO stage's detailed route, with every stage up to its global route the same bytes as in a second build of the same commit, when this was written, so the top of release 1.2 is not signed off. The partition rows of the table come from that run, and
+the top's rows from release 1.1.
+
+Release 1.1, level by level:
 
 - **txf_sc: SIGNOFF PASS**, 28 checks (setup +33.9 ps at SS, hold +9.5 ps at FF).
 - **txf_sc_eco: SIGNOFF PASS**, 29 checks (setup +25.2 ps, hold +9.3 ps).
@@ -45,23 +53,24 @@ is a patch in `eco/` applied to a copy.
 | bench runs | all pass | 11 of 11 (top), 3 of 3 (partition bench); 15 of 15 on the patched RTL | `make ci`, runs/txf_sc_eco_bench_1.rst |
 | mutants | 26 of 30 and 14 of 20 (control) | txf_sc 27 of 30 and 18 of 20 by its own bench, txf_top 29 of 30 and 19 of 20 | runs/txf_top_mutants_1.rst, runs/release_1.rst |
 | coverage | 90% of lines and branches | txf_sc 99.8% / 99.4%, txf_top 99.4% / 99.1% | `make ci` |
-| txf_sc setup at SS, routed and extracted | 0 ps | +33.9 ps | runs/release_5.rst |
-| txf_sc hold at FF | 0 ps | +9.5 ps | runs/release_5.rst |
-| txf_sc port skew at SS | at most 50 ps | 26.4 ps | runs/release_5.rst |
-| txf_sc IR drop | 0.8% (level's share) | 0.79% VSS, 0.69% VDD (estimate, macro power assumed) | runs/release_5.rst |
-| txf_sc DRC, LVS | clean | clean in every judged rule | runs/release_5.rst |
-| partition die area | 6,010 to 6,480 um2 | 6,205.8 um2 (83.862 x 74.000 um) | runs/release_5.rst |
-| partition utilization, routed | 53% +- 2 | 53.1% (53.8% with the ECO) | `make target-utilization`, runs/release_5.rst |
+| txf_sc setup at SS, routed and extracted | 0 ps | +45.4 ps | runs/release_6.rst |
+| txf_sc hold at FF | 0 ps | +9.2 ps | runs/release_6.rst |
+| txf_sc port skew at SS | at most 50 ps | 23.3 ps | runs/release_6.rst |
+| txf_sc IR drop | 0.8% (level's share) | 0.79% (estimate, macro power assumed) | runs/release_6.rst |
+| txf_sc DRC, LVS | clean | clean in every judged rule | runs/release_6.rst |
+| partition die area | 6,010 to 6,480 um2 | 6,205.8 um2 (83.862 x 74.000 um) | runs/release_6.rst |
+| partition utilization, routed | 53% +- 2 | 52.9% (53.6% with the ECO) | `make target-utilization`, runs/release_6.rst |
 | plain channels | at most 12 um | 11.90 um | `make target-channels` |
-| SLVT share | at most 28% of cells | 3.7% (partition), 3.0% (top) | `make target-slvt`, runs/release_5.rst |
-| partition insertion delay at SS | 200 ps (specification) | 251.3 ps from the pin (**miss**) | `make target-insertion`, runs/release_5.rst, runs/txf_sc_clock_vt_1.rst |
-| partition port registers (review R14) | within 10 ps of each other | 20.4 ps at SS (**miss**) | `make target-insertion`, runs/release_5.rst, runs/txf_sc_port_clock_1.rst |
-| late change, txf_sc_eco | same limits, frozen cells held | SIGNOFF PASS; setup +25.2 ps, hold +9.3 ps | runs/release_5.rst, runs/txf_sc_eco_1.rst |
+| SLVT share | at most 28% of cells | 3.8% (partition, release_6), 3.0% (top, release_5) | `make target-slvt`, runs/release_6.rst, runs/release_5.rst |
+| partition insertion delay at SS | 200 ps (specification) | 250.3 ps from the pin (**miss**) | `make target-insertion`, runs/release_6.rst, runs/txf_sc_clock_vt_1.rst |
+| partition port registers (review R14) | within 10 ps of each other | 15.6 ps at SS (**miss**) | `make target-insertion`, runs/release_6.rst, runs/txf_sc_port_clock_1.rst |
+| late change, txf_sc_eco | same limits, frozen cells held | SIGNOFF PASS; setup +38.1 ps, hold +9.8 ps | runs/release_6.rst, runs/txf_sc_eco_1.rst |
+| input port to partition port | at most 5 cycles | 3 cycles on every lane into every partition | `make target-latency` on release_6's `7_cts.odb` |
 | top clock to partition pins at SS | at most 400 ps | 422.4 to 454.6 ps on the flow's extraction (**miss**) | runs/release_5.rst |
 | top and port registers to their targets at SS and FF | within 20 ps and 10 ps | 22 misses at SS (16 of them the 400 ps budget above) and 2 at FF on the routed top (**miss**) | `make targets`, runs/release_5.rst |
 | txf_top global route | no overflow, timing nearly met | no overflow | runs/txf_top_grt_9.rst, runs/release_5.rst |
 | txf_top detailed route | no violation | 0; 0 again after the ECO stage's and the slew stage's routes; none in sign-off | runs/release_5.rst |
-| longest lane hop | at most four pitches (375 um) | 419.7 um (**miss**) | runs/txf_top_grt_9.rst, runs/release_5.rst (`reports/8_grt_hops.rpt`) |
+| longest lane hop | at most four pitches (375 um) | 421.7 um (**miss**) | runs/release_6.rst (`reports/8_grt_hops.rpt`) |
 | die | 765 x 102 um (plan) | 765.990 x 108.000 um (**miss**) | runs/txf_top_grt_9.rst |
 | txf_top floorplan check | every rule | passes | `make top-floorplan-check`, runs/release_5.rst |
 | txf_top setup at SS | 0 ps | +9.2 ps | runs/release_5.rst |
@@ -107,13 +116,14 @@ Open (rows of `signoff/pending` where they are misses of a check):
 - The die is 108 um high against the plan's 102 um: a band of 22 or 25 um did not route with the
   lane words at fixed rows (runs/txf_top_grt_9.rst).
 - The top's clock reaches the partition pins at 422.4 to 454.6 ps at SS against 400 ps, and the
-  partition's own insertion is 251.3 ps from its pin at its slowest sink against 200 ps
+  partition's own insertion is 250.3 ps from its pin at its slowest sink against 200 ps
   (`clock_insertion`, `tap_skew`, three attempts each). On the routed top the project's tap-skew
   check misses 22 targets at SS (16 of them pin and head arrivals) and 2 at FF. The chains are set
   again on the first detailed route, but the ECO stage routes every net again and moves the pins by
   up to 24 ps after that (runs/release_4.rst, runs/release_5.rst).
-- The partition's port registers spread over 20.4 ps at SS against the 10 ps of R14.
-- The longest lane hop is 419.7 um against the 375 um reach.
+- The partition's port registers spread over 15.6 ps at SS against the 10 ps of R14 (20.4 ps in
+  release_5).
+- The longest lane hop is 421.7 um against the 375 um reach (419.7 um in release_5).
 - Repeatability: every stage of the partition repeats exactly on one machine, and so does the top
   up to its global route, in a second run of each stage and in a second build from a clean clone
   (runs/txf_top_repeat_1.rst, runs/release_6.rst). The top's stages after the global route were

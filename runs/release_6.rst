@@ -25,10 +25,10 @@ State of this record
 --------------------
 
 This record was written while the run went on, and it was committed as the session that started
-it came to its end. At 21:58 UTC the top was in its ECO stage's detailed route, and the top's
-later stages (8_post, 8_slew, 9_final), its GDS and hand-off, the top's two sign-off runs, flat
-timing and the top's scripts had not run. The run is not finished, so it is no release, and its
-top figures below stop at the ECO stage's repair.
+it came to its end. At 23:22 UTC the top was in the detailed route of its last slew stage
+(``8_slew``, 2,392 violations after the first iteration). Its final stage, GDS and hand-off, the
+top's two sign-off runs, flat timing and the top's scripts had not run. The run is not finished, so
+it is no release, and its top figures below stop at the threshold-swap stage.
 
 The partition
 -------------
@@ -78,10 +78,22 @@ route, extracted)
 (after swaps)        ``ff  setup WNS   259.9 ps  TNS       0.0 ps   hold WNS   -61.4 ps  TNS     -268.7 ps``
 8_repair_placed      ``ss  setup WNS     0.2 ps  TNS       0.0 ps   hold WNS    36.5 ps  TNS        0.0 ps``
                      ``ff  setup WNS   261.0 ps  TNS       0.0 ps   hold WNS    10.2 ps  TNS        0.0 ps``
+8_post_before        ``ss  setup WNS   -63.0 ps  TNS   -2514.4 ps   hold WNS    36.6 ps  TNS        0.0 ps``
+(ECO route,          ``ff  setup WNS   232.1 ps  TNS       0.0 ps   hold WNS     4.0 ps  TNS        0.0 ps``
+extracted)
+8_post               ``ss  setup WNS     6.3 ps  TNS       0.0 ps   hold WNS    36.6 ps  TNS        0.0 ps``
+                     ``ff  setup WNS   256.4 ps  TNS       0.0 ps   hold WNS     4.0 ps  TNS        0.0 ps``
 ===================  =========================================================================
 
 Stage times: 3_pdn 223 s, 5_1_gpl 229 s, 5_2_place 182 s, 7_cts 683 s, 8_grt 870 s plus 95 s of
-report, 8_route 4,712 s (0 violations), 8_eco's repair steps 195, 273 and 754 s. The global route's
+report, 8_route 4,712 s (0 violations), 8_eco's repair steps 195, 273 and 754 s and its route of
+every net 5,569 s (0 violations), 8_post 288 s (952 cells to a lower threshold). The last slew
+stage found 70 pins at SS and 44 at FF over its 290 ps target and split or resized the drivers of 32
+nets. ``test_mode`` is not among them: release_5 read its eight partition pins at 1.6 to 4.8 ns at
+SS there, and here the column taps drive them.
+
+The flow's hold at FF after the swaps is +4.0 ps, against +6.3 ps at the same point in release_4.
+That is thinner than release_5's margins, and only 1 ps above the 3.0 ps drift below. The global route's
 hop report reads a longest hop of 421.7 um against the 375.4 um reach. After the tree the partition
 pins are reached at 420.6 to 424.1 ps at SS (``reports/7_cts_taps.rpt``), against 400 ps. The ECO
 stage added 1,509 cells (631 of them delay cells at register inputs); its first slew pass took 522

@@ -28,7 +28,7 @@ attempts each: the partition's clock insertion and the top's tap skew (`signoff/
 SDC after its parasitics, buffers `test_mode` across the strip, drops the one top step that did not
 repeat, and retries the partition ECO's route on DRT-1231. Its clean-checkout run
 (runs/release_6.rst) gives SIGNOFF PASS at txf_sc (setup +45.4 ps, hold +9.2 ps) and txf_sc_eco
-(+38.1 and +9.8 ps). The top had reached its ECO stage's detailed route, with every stage up to its global route the same bytes as in a second build of the same commit, when this was written, so the top of release 1.2 is not signed off. The partition rows of the table come from that run, and
+(+38.1 and +9.8 ps). When this was written the top was in the detailed route of its last slew stage, and every top stage up to its global route was the same bytes as in a second build of the same commit. The top of release 1.2 is not signed off, and flat timing has not run on it. The partition rows of the table come from that run, and
 the top's rows from release 1.1.
 
 Release 1.1, level by level:

@@ -193,7 +193,10 @@ asynchronously and are released synchronously in their own domain. Each is
 also carried into the other domain. There it passes through a reset
 synchronizer and then through a plain two-stage synchronizer, so that it both
 asserts and releases synchronously before it reaches any flop. A reset pulse
-of any width is seen by both domains.
+of any width is seen by both domains. The core domain's own synchronizer has
+six stages, so that the core domain stays in reset for at least six cycles
+after any assertion and leaves it only after the partitions and the top's
+partition-side registers have entered reset.
 
 ===================  =====================================================
 event                effect
@@ -223,23 +226,35 @@ cycles after its reset and then until it has seen the line low, and the APB
 side treats the core as in reset for 4 APB cycles after it sees the release.
 A request raised before the APB side saw the reset is withdrawn inside the
 guard, and none is raised during it. The APB side likewise ignores the
-acknowledge after its reset until it has seen it low. An APB reset that meets
-a core-side action already under way (within the two-cycle synchronizer delay)
-lets that action finish.
+acknowledge after its reset until it has seen it low. An APB reset reaches the
+core domain two ``clk_core`` cycles after ``apb_presetn`` falls. An arm that
+has not reached step 5 by then is dropped, and the ``SF_LEN`` and ``ENABLE``
+that its step 3 wrote to the partitions' shadow sets stay. An arm that reached
+step 5 stays armed, and ``STATUS[0]`` shows whether an arm cut by an APB reset
+armed the change. A partition write or underrun clear that the core side had
+issued takes effect.
 
-The partitions leave reset in the same cycle, since the top sends them a
+The core domain leaves reset at the sixth ``clk_core`` edge after
+``rst_core_n`` rises, for a short pulse as for a long one. The partitions leave
+reset together at the tenth edge after the rise, since the top sends them a
 registered reset through the same number of registers. They enter it three
 cycles after the core domain does, so ``sym_valid`` falls within six cycles
 of ``rst_core_n`` falling, while ``lane_take`` falls at the first edge. The
 superframe controller's first ``sf_start`` comes four cycles after the core
-domain leaves reset.
+domain leaves reset, at the tenth edge after the rise, and reaches the
+partitions two cycles later. Its superframes are 4,228 cycles long until the
+first swap. The APB side sees the release at the fourth ``apb_pclk`` edge after
+``rst_core_n`` rises.
 
 APB registers
 ~~~~~~~~~~~~~
 
 Byte addresses; every register is 32 bits. An access to any other address
 completes with ``apb_pslverr`` and has no effect. Local registers complete in
-the first access cycle. Core-bound registers hold ``apb_pready`` low until the
+the first access cycle, except that a local access whose setup phase is the
+first APB cycle after ``apb_presetn`` rises completes in the second access
+cycle, since the APB logic leaves its reset at the second ``apb_pclk`` edge
+after the rise. Core-bound registers hold ``apb_pready`` low until the
 core domain answers, typically 8 to 12 APB cycles.
 
 ==========  ===============  ====  ======  =======================================
@@ -264,7 +279,7 @@ address     name             kind  reset   fields
 
 Writes to read-only registers complete with ``apb_pslverr``. Errors that
 follow from the address alone (see ``CFG_DATA`` below) are answered by the
-APB side at once, without a core access. Write data in
+APB side in the first access cycle, without a core access. Write data in
 unused bits is ignored and reads return 0 there. A ``CTRL`` write with bit 0
 low completes with no effect. ``CFG_ADDR[6:0]`` increments by one after every
 ``CFG_DATA`` access that completes without error, wrapping at 127.
@@ -272,7 +287,9 @@ low completes with no effect. ``CFG_ADDR[6:0]`` increments by one after every
 ``STATUS[5:3]`` is the OR of every partition's arm faults as they stand,
 each partition reporting 0 while its shadow enable is 0 (see ``status``
 below). ``STATUS[2]`` is the OR of the partitions' underrun flags and equals
-``irq``.
+``irq``. ``irq`` rises within 7 + ``NUM_SC`` cycles of a take cycle without
+``lane_valid``, and is low by the time the write that clears the last flag
+completes.
 
 A ``CFG_DATA`` access completes with ``apb_pslverr`` and has no effect when:
 the partition index is ``NUM_SC`` or more; the partition register does not
@@ -435,7 +452,7 @@ address       name            kind    reset  fields
 0x43          ``SF_LEN``      shadow  4228   [12:0] superframe length (set by the arm)
 0x44          ``CAL_LEN``     shadow  0      [6:0] calendar entries used (1 to 64)
 0x45          ``ROUND_TRIP``  RW      6      [3:0] take-to-word cycles (2 to 15)
-0x46          ``STATUS``      RO/W1C  0      [2:0] faults as on ``status``, before the
+0x46          ``STATUS``      RO/W1C  0x7    [2:0] faults as on ``status``, before the
                                                enable gate; [3] underrun, write 1 to clear
 0x47          ``CHECK``       RO      0      [12:0] calendar cycles, [25:13] data cycles,
                                                from the last complete check walk,
@@ -468,8 +485,10 @@ bad data count    the data cycles are 0 or not a multiple of 512
 ================  ============================================================
 
 A ``CAL_LEN`` of 0 or above 64 starts no walk, clears ``CHECK`` to 0 and gives
-"bad calendar" and "bad data count". While
-"not ready" is set, the other two faults show the last complete walk.
+"bad calendar" and "bad data count". Bad calendar and bad data count are always
+judged from the sums of the last complete walk, whichever set it read, against
+the shadow ``SF_LEN``, ``CAL_LEN`` and ``FORMAT`` as they stand (after a core
+reset, sums of 0).
 
 At every swap the set that becomes the shadow has its ``ENABLE`` cleared and
 its "``CAL_LEN`` written" flag cleared, so that a partition that is not

@@ -373,7 +373,10 @@ The two domains meet only in the bridge and in the reset synchronizers. The
 bridge passes a four-phase request and acknowledge through two-stage
 ``txf_sync`` synchronizers and holds its request data stable while the request
 is high. Each reset has two ``txf_reset_sync`` synchronizers, one in its domain
-and one in the other. A reset carried into the other domain then passes a
+and one in the other. Each has two stages, except the core reset's in the core
+domain, which has six so that the core domain stays in reset until the
+registered partition reset has reached every register that feeds ``lane_take``
+and the status register (Interface, Clocks and resets). A reset carried into the other domain then passes a
 ``txf_sync`` on the receiving clock and thus asserts and releases synchronously
 there, and a reset pulse of any width is seen by both domains. The effect of
 each reset alone is specified in Interface, Clocks and resets.
@@ -426,7 +429,8 @@ pins spread by about 34 ps with the taps over the middle of the strip latest,
 which the placement estimate does not show.
 
 Every clock buffer, repeater, chain cell and local tree at both levels is an
-SLVT cell. Repair never uses SLVT, so those cells are the clock's alone. The
+SLVT cell, except the partition's port-register trim buffers, which are chosen
+among LVT and RVT buffers. Repair never uses SLVT, so those cells are the clock's alone. The
 partition's tree with LVT buffers reached its latest sink at 324.4 ps at SS and
 its registers at 304.0 ps on average in the flow's report, and with SLVT at
 288.6 ps and 266.5 ps, both counted with the pin's driving cell

@@ -28,6 +28,7 @@ module txf_top #(
 
   // fields shared by every partition: reset, sf_start, sf_swap, map write, cfg write, address and data
   localparam int COMMON = 40;
+  localparam int CORE_RESET_STAGES = 6;
 
   logic                      core_rst_n;
   logic                      core_rst_apb_n;
@@ -82,7 +83,12 @@ module txf_top #(
   logic                      core_blocked;
 
   // reset synchronizers
-  txf_reset_sync u_core_reset (
+  // The core domain stays in reset for six cycles after any assertion, however short, so that it
+  // leaves reset only after the registered partition reset (sc_rst_n and two broadcast stages) has
+  // reached the slices, stations and partitions that feed lane_take and the status register.
+  txf_reset_sync #(
+    .STAGES (CORE_RESET_STAGES)
+  ) u_core_reset (
     .clk         (clk_core),
     .async_rst_n (rst_core_n),
     .sync_rst_n  (core_rst_n)

@@ -14,6 +14,7 @@ module txf_tb;
   localparam int ROUND_TRIP = 6;
   localparam int SYMBOL_RESET_CYCLES = 6;
   localparam int IRQ_SETTLE = 40;
+  localparam int SHORT_RESET_WATCH = 64;
   localparam int HISTORY = 512;
   localparam int SLOTS = 4;
   localparam int ARM_WINDOW = 360;
@@ -1267,6 +1268,48 @@ module txf_tb;
     apply_change(1);
     wait_change_applied();
     wait_superframes(1);
+
+    test_reset_short();
+  endtask
+
+  // core reset pulse shorter than the synchronizer, with every lane in a take burst and every
+  // partition holding an underrun flag
+  task automatic short_core_reset(real width);
+    int first;
+    do @(negedge clk_core); while (!(lane_take == 8'hFF && sym_valid == '1 && irq === 1'b1));
+    @(posedge clk_core);
+    #(0.4);
+    rst_core_n = 1'b0;
+    core_reset_begin();
+    #(width);
+    rst_core_n = 1'b1;
+    core_reset_end();
+    first = cycle + 1;
+    /* verilator unroll_disable */
+    repeat (SHORT_RESET_WATCH) begin
+      @(negedge clk_core);
+      if (cycle >= first && lane_take !== '0)
+        fail($sformatf("lane_take %02h in cycle %0d after a %.2f ns core reset", lane_take, cycle - first + 1, width));
+      if (cycle >= first && irq !== 1'b0)
+        fail($sformatf("irq high in cycle %0d after a %.2f ns core reset", cycle - first + 1, width));
+    end
+  endtask
+
+  task automatic test_reset_short();
+    real widths [4] = '{0.05, 0.9, 1.5, 2.5};
+    set_frame(0, AM_LEN + 512, '1, IDENTITY_MAP);
+    /* verilator unroll_disable */
+    for (int s = 0; s < NUM_SC; s++) set_sc(0, s, QAM16, 'h2C2C + 'h0517 * s, 512, 0);
+    /* verilator unroll_disable */
+    foreach (widths[k]) begin
+      apply_change(0);
+      wait_change_applied();
+      wait_superframes(1);
+      drop_words(8'hFF, 0, 37);
+      short_core_reset(widths[k]);
+      wait_cycles(300);
+      status_check(6'd0, ST_UNDERRUN | ST_ARMED | ST_SET);
+    end
   endtask
 
   task automatic test_reset_apb();

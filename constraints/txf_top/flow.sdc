@@ -12,7 +12,8 @@ set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
 set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
 
 # Their input delay counts from the core registers' clock, which the APB-domain flops do not
-# share, and both sign-off modes hold them constant, so only hold is kept toward clk_apb.
+# share, and both sign-off modes hold them constant, so their paths into the APB domain are not
+# timed: setup is cut here, and hold by the crossing constraints from clk_core to clk_apb.
 set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks clk_apb]
 
 source constraints/txf_top/conditions.sdc

@@ -201,12 +201,12 @@ puts "broadcast middle stage: [dict size $middle_stage] registers at [expr {$mid
 # middle each lane, and the west block, is at most about 390 um away.
 set core_reset {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(u_core_reset\.meta|core_rst_n)\$} [$inst getName]]} {
+  if {[regexp {^(u_core_reset\.meta(\[[0-9]+\])?|core_rst_n)\$} [$inst getName]]} {
     lappend core_reset $inst
   }
 }
-if {[llength $core_reset] != 2} {
-  error "core reset synchronizer: [llength $core_reset] registers found, 2 wanted"
+if {[llength $core_reset] != 6} {
+  error "core reset synchronizer: [llength $core_reset] registers found, 6 wanted"
 }
 foreach inst $core_reset {
   dict unset anchored $inst

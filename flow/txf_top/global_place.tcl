@@ -201,7 +201,7 @@ puts "broadcast middle stage: [dict size $middle_stage] registers at [expr {$mid
 # middle each lane, and the west block, is at most about 390 um away.
 set core_reset {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(u_core_reset\.meta(\[[0-9]+\])?|core_rst_n)\$} [$inst getName]]} {
+  if {[regexp {^(u_core_reset\.meta(\\?\[[0-9]+\\?\])?|core_rst_n)\$} [$inst getName]]} {
     lappend core_reset $inst
   }
 }

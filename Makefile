@@ -11,6 +11,7 @@ include flow/top.mk
 include scripts/targets.mk
 include scripts/sims.mk
 include scripts/flat.mk
+include scripts/handoff.mk
 include eco/eco.mk
 include scripts/repeat.mk
 include ci.mk
@@ -55,4 +56,4 @@ signoff-top:
 
 signoff-scripts:
 	$(MAKE) -k targets top-floorplan-check scan-shift-sc xprop-sc-rtl xprop-top-rtl xprop-sc-gate flat-timing \
-	  scan-shift-top xprop-top-gate SIM_TOP_NETLIST=build/txf_top/9_final.v
+	  scan-shift-top xprop-top-gate handoff-sdc flat-views SIM_TOP_NETLIST=build/txf_top/9_final.v

@@ -115,15 +115,17 @@ $(SC_ECO)/9_final.gds: $(SC_ECO)/9_final.odb
 	  --empty $(MACROS) --out $@,$(SC_ECO)/9_final_gds.log)
 
 # views for the top, one corner a session as for the frozen partition
-$(SC_ECO)/views/txf_sc.lef: $(SC_ECO)/9_final.odb flow/abstract.tcl flow/mode_sdc.tcl flow/lef_pin_cutouts.py
+$(SC_ECO)/views/txf_sc.lef: $(SC_ECO)/9_final.odb flow/abstract.tcl flow/view_checks.py flow/mode_sdc.tcl $(GATE_LIB_FILES) flow/lef_pin_cutouts.py
 	@echo "txf_sc_eco views"
 	@$(call run_stage,$(SC_ECO_ENV) CORNER=ss $(eco_openroad) flow/abstract.tcl,$(SC_ECO)/views_ss.log)
 	@$(PYTHON) flow/lef_pin_cutouts.py $(SC_ECO)/views/txf_sc.lef $(TECH_LEF)
 	@$(call run_stage,$(SC_ECO_ENV) CORNER=tt $(eco_openroad) flow/abstract.tcl,$(SC_ECO)/views_tt.log)
 	@$(call run_stage,$(SC_ECO_ENV) CORNER=ff $(eco_openroad) flow/abstract.tcl,$(SC_ECO)/views_ff.log)
-	@$(foreach mode,func shift,$(call run_stage,$(SC_ECO_ENV) MODE=$(mode) \
+	@for corner in ss tt ff; do $(PYTHON) flow/view_checks.py $(SC_ECO)/views/txf_sc_$$corner.lib $(SC_ECO)/views/txf_sc_$${corner}_checks.csv || { rm -f $@; exit 1; }; done
+	@$(foreach mode,func shift,$(foreach corner,ss tt ff,$(call run_stage,$(SC_ECO_ENV) MODE=$(mode) CORNER=$(corner) \
+	  $(call gate_lib_env,$(MACRO_LIBS),$(MACRO_LIBS),$(MACRO_LIBS)) \
 	  MODE_SDC="$(addprefix constraints/txf_sc/,$(mode).sdc conditions.sdc clk_core.sdc)" \
-	  $(eco_openroad) flow/mode_sdc.tcl,$(SC_ECO)/views_$(mode)_sdc.log);)
+	  $(eco_openroad) flow/mode_sdc.tcl,$(SC_ECO)/views_$(mode)_$(corner)_sdc.log);))
 
 sc-eco: $(SC_ECO)/9_final.gds $(SC_ECO)/0_start.odb
 sc-eco-views: $(SC_ECO)/views/txf_sc.lef
@@ -155,7 +157,7 @@ $(ECO_HANDOFF)/txf_sc.gds: $(SC_ECO)/9_final.gds $(SC_ECO)/views/txf_sc.lef
 	cp $(SC_ECO)/views/txf_sc.lef $(SC_ECO)/views/txf_sc_ss.lib $(SC_ECO)/views/txf_sc_tt.lib $(SC_ECO)/views/txf_sc_ff.lib $(ECO_HANDOFF)/
 	cp $(SC_ECO)/9_final.v $(ECO_HANDOFF)/txf_sc.v
 	$(foreach corner,ss tt ff,cp $(SC_ECO)/9_final.spef $(ECO_HANDOFF)/txf_sc_$(corner).spef;)
-	cp $(SC_ECO)/views/txf_sc_func.sdc $(SC_ECO)/views/txf_sc_shift.sdc $(ECO_HANDOFF)/
+	cp $(foreach mode,func shift,$(foreach corner,ss tt ff,$(SC_ECO)/views/txf_sc_$(mode)_$(corner).sdc)) $(ECO_HANDOFF)/
 
 $(TOP_ECO_HANDOFF)/txf_top.gds: $(TOP_ECO)/9_final.gds
 	mkdir -p $(TOP_ECO_HANDOFF)
@@ -174,7 +176,7 @@ signoff-top-eco:
 
 # the project's own scripts on the ECO partition
 .PHONY: eco-scripts eco-sims eco-targets
-eco-scripts: eco-sims eco-targets
+eco-scripts: eco-sims eco-targets handoff-sdc-eco
 
 eco-sims:
 	$(MAKE) -k scan-shift-sc xprop-sc-gate SIMS=build/sims_eco SIM_SC_NETLIST=$(SC_ECO)/9_final.v

@@ -37,6 +37,20 @@ LIB_SS = $(call asap7_libs,SS,$(CELL_VT))
 LIB_TT = $(call asap7_libs,TT,$(CELL_VT))
 LIB_FF = $(call asap7_libs,FF,$(CELL_VT))
 
+# Sessions that pick the port delays' reference register as sign-off does read the sequential
+# libraries with the clock gates' open-gate arc unconditional (flow/clock_gate_arcs.py). With the
+# kit's copies, a gate whose SE is held at 1 in the shift mode passes no rising edge, and the
+# registers behind it drop out of the mean clock arrival.
+GATE_LIBS := build/liberty
+gate_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(GATE_LIBS)/$(notdir $(lib)),$(lib)))
+GATE_LIB_FILES = $(filter $(GATE_LIBS)/%,$(call gate_libs,$(LIB_SS) $(LIB_TT) $(LIB_FF)))
+gate_lib_env = LIB_SS="$(call gate_libs,$(LIB_SS) $(1))" LIB_TT="$(call gate_libs,$(LIB_TT) $(2))" \
+  LIB_FF="$(call gate_libs,$(LIB_FF) $(3))"
+
+$(GATE_LIBS)/%.lib: $(NLDM)/%.lib flow/clock_gate_arcs.py
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/clock_gate_arcs.py $< $@
+
 # DFFHQx4 and the flops and latches without a scan twin stay out
 DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL
 

@@ -249,14 +249,16 @@ $(TOP)/9_final.png: $(TOP)/9_final.odb flow/txf_top/image.tcl flow/txf_top/palet
 # views of the routed top for chip integration, one corner a session
 TOP_MODE_SDC = $(addprefix constraints/txf_top/,$(1).sdc conditions.sdc clk_core.sdc clk_apb.sdc crossings.sdc)
 
-$(TOP)/views/txf_top.lef: $(TOP)/9_final.odb flow/abstract.tcl flow/mode_sdc.tcl flow/lef_pin_cutouts.py
+$(TOP)/views/txf_top.lef: $(TOP)/9_final.odb flow/abstract.tcl flow/view_checks.py flow/mode_sdc.tcl $(GATE_LIB_FILES) flow/lef_pin_cutouts.py
 	@echo "txf_top views"
 	@$(call run_stage,$(TOP_ENV) CORNER=ss $(top_openroad) flow/abstract.tcl,$(TOP)/views_ss.log)
 	@$(PYTHON) flow/lef_pin_cutouts.py $(TOP)/views/txf_top.lef $(TECH_LEF)
 	@$(call run_stage,$(TOP_ENV) CORNER=tt $(top_openroad) flow/abstract.tcl,$(TOP)/views_tt.log)
 	@$(call run_stage,$(TOP_ENV) CORNER=ff $(top_openroad) flow/abstract.tcl,$(TOP)/views_ff.log)
-	@$(foreach mode,func shift,$(call run_stage,$(TOP_ENV) MODE=$(mode) MODE_SDC="$(call TOP_MODE_SDC,$(mode))" \
-	  $(top_openroad) flow/mode_sdc.tcl,$(TOP)/views_$(mode)_sdc.log);)
+	@for corner in ss tt ff; do $(PYTHON) flow/view_checks.py $(TOP)/views/txf_top_$$corner.lib $(TOP)/views/txf_top_$${corner}_checks.csv || { rm -f $@; exit 1; }; done
+	@$(foreach mode,func shift,$(foreach corner,ss tt ff,$(call run_stage,$(TOP_ENV) MODE=$(mode) CORNER=$(corner) \
+	  $(call gate_lib_env,$(call TOP_SC_LIB,ss),$(call TOP_SC_LIB,tt),$(call TOP_SC_LIB,ff)) \
+	  MODE_SDC="$(call TOP_MODE_SDC,$(mode))" $(top_openroad) flow/mode_sdc.tcl,$(TOP)/views_$(mode)_$(corner)_sdc.log);))
 
 # hand-off: layout with the partitions in it, views, netlists, parasitics and constraints
 TOP_HANDOFF := build/handoff/txf_top
@@ -271,7 +273,7 @@ $(TOP_HANDOFF)/txf_top.gds: $(TOP)/9_final.gds $(TOP)/views/txf_top.lef $(SC)/vi
 	cp $(TOP)/views/txf_top.lef $(TOP)/views/txf_top_ss.lib $(TOP)/views/txf_top_tt.lib $(TOP)/views/txf_top_ff.lib $(TOP_HANDOFF)/
 	cp $(TOP)/9_final.v $(TOP_HANDOFF)/txf_top.v
 	$(foreach corner,ss tt ff,cp $(TOP)/9_final.spef $(TOP_HANDOFF)/txf_top_$(corner).spef;)
-	cp $(TOP)/views/txf_top_func.sdc $(TOP)/views/txf_top_shift.sdc $(TOP_HANDOFF)/
+	cp $(foreach mode,func shift,$(foreach corner,ss tt ff,$(TOP)/views/txf_top_$(mode)_$(corner).sdc)) $(TOP_HANDOFF)/
 	$(PYTHON) flow/port_budgets.py --lef $(SC)/views/txf_sc.lef --def $(TOP)/9_final.def \
 	  --sdc constraints/txf_sc/clk_core.sdc --macro txf_sc --clock clk_core --out $(TOP_HANDOFF)/txf_sc_port_budgets.csv
 

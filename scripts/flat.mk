@@ -40,7 +40,7 @@ flat_sessions = mkdir -p $(FLAT) && rm -f $(FLAT)/summary.txt && \
   done && \
   tclsh scripts/flat/summary.tcl $(FLAT) "$(FLAT_MODES)" runs/signoff.csv
 
-.PHONY: flat-timing flat-trial flat-placed-netlist
+.PHONY: flat-timing flat-trial flat-placed-netlist flat-views
 
 # The flow's files are read, never made here: a missing one stops the session.
 flat-timing:
@@ -55,3 +55,24 @@ flat-placed-netlist:
 	@DB=$(FLAT_PLACED_DB) NETLIST=$(FLAT_PLACED_NETLIST) $(OPENROAD) -no_init -no_splash -threads $(FLAT_THREADS) -exit \
 	  scripts/flat/placed_netlist.tcl > $(FLAT)/placed_netlist.log 2>&1 \
 	  || { tail -5 $(FLAT)/placed_netlist.log; exit 1; }
+
+# the partition's Liberty views against its netlist and extraction at the lane inputs, one sta
+# session for each form and corner
+FLAT_SC_VIEWS ?= build/txf_sc/views
+VIEW_CHECK_PORTS ?= in_data* in_valid
+VIEW_CHECK_TOLERANCE ?= 0.1
+
+flat-views:
+	@mkdir -p $(FLAT)
+	@for corner in ss ff; do \
+	  libs="$(LIB_SS)"; test $$corner = ss || libs="$(LIB_FF)"; \
+	  for form in flat view; do \
+	    view=; test $$form = flat || view=$(FLAT_SC_VIEWS)/txf_sc_$$corner.lib; \
+	    CORNER=$$corner OUT=$(FLAT) VIEW=$$view TOLERANCE=$(VIEW_CHECK_TOLERANCE) PORTS="$(VIEW_CHECK_PORTS)" \
+	      SC_NETLIST=$(FLAT_SC_NETLIST) SC_SPEF=$(FLAT_SC_SPEF) SDC="$(addprefix constraints/txf_sc/,func.sdc conditions.sdc)" \
+	      LIBS="$$libs $(MACRO_LIBS)" $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat/view_check.tcl \
+	      > $(FLAT)/view_check_$${corner}_$$form.log 2>&1 \
+	      || { grep -v "^Warning" $(FLAT)/view_check_$${corner}_$$form.log | tail -5; exit 1; }; \
+	  done; \
+	  grep -v "^Warning" $(FLAT)/view_check_$${corner}_view.log | tail -1; \
+	done

@@ -135,15 +135,17 @@ $(SC)/9_final.png: $(SC)/9_final.odb
 
 # views for the top from the routed block, one corner a session, or every view gets the slow
 # corner's clock-to-output
-$(SC)/views/txf_sc.lef: $(SC)/9_final.odb flow/abstract.tcl flow/mode_sdc.tcl flow/lef_pin_cutouts.py
+$(SC)/views/txf_sc.lef: $(SC)/9_final.odb flow/abstract.tcl flow/view_checks.py flow/mode_sdc.tcl $(GATE_LIB_FILES) flow/lef_pin_cutouts.py
 	@echo "txf_sc views"
 	@$(call run_stage,$(SC_ENV) CORNER=ss $(openroad_stage) flow/abstract.tcl,$(SC)/views_ss.log)
 	@$(PYTHON) flow/lef_pin_cutouts.py $(SC)/views/txf_sc.lef $(TECH_LEF)
 	@$(call run_stage,$(SC_ENV) CORNER=tt $(openroad_stage) flow/abstract.tcl,$(SC)/views_tt.log)
 	@$(call run_stage,$(SC_ENV) CORNER=ff $(openroad_stage) flow/abstract.tcl,$(SC)/views_ff.log)
-	@$(foreach mode,func shift,$(call run_stage,$(SC_ENV) MODE=$(mode) \
+	@for corner in ss tt ff; do $(PYTHON) flow/view_checks.py $(SC)/views/txf_sc_$$corner.lib $(SC)/views/txf_sc_$${corner}_checks.csv || { rm -f $@; exit 1; }; done
+	@$(foreach mode,func shift,$(foreach corner,ss tt ff,$(call run_stage,$(SC_ENV) MODE=$(mode) CORNER=$(corner) \
+	  $(call gate_lib_env,$(MACRO_LIBS),$(MACRO_LIBS),$(MACRO_LIBS)) \
 	  MODE_SDC="$(addprefix constraints/txf_sc/,$(mode).sdc conditions.sdc clk_core.sdc)" \
-	  $(openroad_stage) flow/mode_sdc.tcl,$(SC)/views_$(mode)_sdc.log);)
+	  $(openroad_stage) flow/mode_sdc.tcl,$(SC)/views_$(mode)_$(corner)_sdc.log);))
 
 # hand-off: layout, views, netlist, parasitics and constraints of the routed block
 HANDOFF := build/handoff/txf_sc
@@ -155,4 +157,4 @@ $(HANDOFF)/txf_sc.gds: $(SC)/9_final.gds $(SC)/views/txf_sc.lef
 	cp $(SC)/views/txf_sc.lef $(SC)/views/txf_sc_ss.lib $(SC)/views/txf_sc_tt.lib $(SC)/views/txf_sc_ff.lib $(HANDOFF)/
 	cp $(SC)/9_final.v $(HANDOFF)/txf_sc.v
 	$(foreach corner,ss tt ff,cp $(SC)/9_final.spef $(HANDOFF)/txf_sc_$(corner).spef;)
-	cp $(SC)/views/txf_sc_func.sdc $(SC)/views/txf_sc_shift.sdc $(HANDOFF)/
+	cp $(foreach mode,func shift,$(foreach corner,ss tt ff,$(SC)/views/txf_sc_$(mode)_$(corner).sdc)) $(HANDOFF)/

@@ -80,7 +80,7 @@ $(TOP_SC_LEF): $(TOP_SC_VIEW_LEF) flow/txf_top/partition_view.py
 	$(PYTHON) flow/txf_top/partition_view.py $< $@ M5
 
 $(TOP)/2_floorplan.sum: $(TOP)/1_synth.sum $(TOP_SDC) flow/port_reference.tcl $(TOP_SC_LEF) FORCE
-	@$(call stage_sum,$< $(TOP_SDC) flow/port_reference.tcl $(TOP_SC_LEF) flow/setup.tcl flow/txf_top/partitions.tcl flow/txf_top/floorplan.tcl,$(TOP_ENV))
+	@$(call stage_sum,$< $(TOP_SDC) $(wildcard constraints/txf_top/*.sdc) flow/port_reference.tcl $(TOP_SC_LEF) flow/setup.tcl flow/txf_top/partitions.tcl flow/txf_top/floorplan.tcl,$(TOP_ENV))
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum $(TOP)/1_synth.v
 	@echo "$(notdir $@)"
@@ -247,7 +247,8 @@ $(TOP)/9_final.png: $(TOP)/9_final.odb flow/txf_top/image.tcl flow/txf_top/palet
 	@$(call top_picture,9_final)
 
 # views of the routed top for chip integration, one corner a session
-TOP_MODE_SDC = $(addprefix constraints/txf_top/,$(1).sdc conditions.sdc clk_core.sdc clk_apb.sdc crossings.sdc)
+TOP_MODE_SDC = $(addprefix constraints/txf_top/,$(1).sdc conditions.sdc clk_core.sdc clk_apb.sdc crossings.sdc \
+  partition_views.sdc)
 
 $(TOP)/views/txf_top.lef: $(TOP)/9_final.odb flow/abstract.tcl flow/view_checks.py flow/mode_sdc.tcl $(GATE_LIB_FILES) flow/lef_pin_cutouts.py
 	@echo "txf_top views"

@@ -20,9 +20,11 @@ FLAT_PLACED_DB ?= build/txf_top/5_2_place.odb
 FLAT_PLACED_NETLIST := $(FLAT)/txf_top_placed.v
 
 # a mode's constraint files, as sign-off reads them
+# The margin for the partition views is left out, because flat timing reads the partitions' netlists.
+FLAT_SDC_SKIP := constraints/txf_top/partition_views.sdc
 flat_sdc = $(PYTHON) -c 'import sys, tomllib; \
   modes = tomllib.load(open("signoff/txf_top.toml", "rb"))["mode"]; \
-  print(" ".join(sdc for mode in modes if mode["name"] == sys.argv[1] for sdc in mode["sdc"]))'
+  print(" ".join(sdc for mode in modes if mode["name"] == sys.argv[1] for sdc in mode["sdc"] if sdc not in sys.argv[2:]))'
 
 # one sta session for each mode and corner, then the table
 flat_sessions = mkdir -p $(FLAT) && rm -f $(FLAT)/summary.txt && \
@@ -30,7 +32,7 @@ flat_sessions = mkdir -p $(FLAT) && rm -f $(FLAT)/summary.txt && \
     for corner in ss ff; do \
       session=$(FLAT)/$${mode}_$${corner}; rm -f $$session.csv $$session.rpt; \
       echo "flat timing, $$mode at $$corner"; start=$$(date +%s); \
-      MODE=$$mode CORNER=$$corner OUT=$(FLAT) SDC="$$($(flat_sdc) $$mode)" \
+      MODE=$$mode CORNER=$$corner OUT=$(FLAT) SDC="$$($(flat_sdc) $$mode $(FLAT_SDC_SKIP))" \
         TOP_NETLIST=$(1) TOP_SPEF="$(2)" TOP_TREE=$(3) SC_NETLIST=$(FLAT_SC_NETLIST) SC_SPEF=$(FLAT_SC_SPEF) \
         LIB_SS="$(LIB_SS) $(MACRO_LIBS)" LIB_FF="$(LIB_FF) $(MACRO_LIBS)" MACROS="$(MACROS)" \
         $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat/timing.tcl > $$session.log 2>&1 \

@@ -11,12 +11,14 @@ gds = "build/txf_top_eco/9_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/txf_top/func.sdc", "constraints/txf_top/conditions.sdc", "constraints/txf_top/clk_core.sdc",
-       "constraints/txf_top/clk_apb.sdc", "constraints/txf_top/crossings.sdc"]
+       "constraints/txf_top/clk_apb.sdc", "constraints/txf_top/crossings.sdc",
+       "constraints/txf_top/partition_views.sdc"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/txf_top/shift.sdc", "constraints/txf_top/conditions.sdc", "constraints/txf_top/clk_core.sdc",
-       "constraints/txf_top/clk_apb.sdc", "constraints/txf_top/crossings.sdc"]
+       "constraints/txf_top/clk_apb.sdc", "constraints/txf_top/crossings.sdc",
+       "constraints/txf_top/partition_views.sdc"]
 
 # ports and modes that the specification leaves open
 [[timing.port]]

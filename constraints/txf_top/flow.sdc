@@ -17,6 +17,7 @@ set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
 set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks clk_apb]
 
 source constraints/txf_top/conditions.sdc
+source constraints/txf_top/partition_views.sdc
 source constraints/txf_top/clk_core.sdc
 source constraints/txf_top/clk_apb.sdc
 source constraints/txf_top/crossings.sdc

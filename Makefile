@@ -26,22 +26,25 @@ SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS ?=
 #
 # The partition's sign-off and its ECO go beside the top's build, and the top's two sign-off runs
-# beside each other; each build runs one stage at a time, so that its stages repeat at their pinned
-# thread counts.
+# beside each other and beside the hand-off, which they do not read; each build runs one stage at a
+# time, so that its stages repeat at their pinned thread counts.
 signoff:
 	mkdir -p build
 	{ date -u +%FT%TZ; git rev-parse HEAD; grep -m1 "model name" /proc/cpuinfo; grep -m1 flags /proc/cpuinfo; nproc; uname -r; } > build/host.txt
 	$(MAKE) sc-final sc-views
 	status=0; \
 	$(MAKE) -k -j3 signoff-sc signoff-sc-eco-build signoff-top-build || status=1; \
-	$(MAKE) -k -j1 top-eco-gds eco-handoff top-eco-handoff || status=1; \
-	$(MAKE) -k -j2 signoff-top signoff-top-eco || status=1; \
+	$(MAKE) -k -j1 top-eco-gds || status=1; \
+	$(MAKE) -k -j3 signoff-top signoff-top-eco signoff-handoff || status=1; \
 	$(MAKE) -k signoff-scripts eco-scripts flat-timing-eco || status=1; \
 	exit $$status
 
-.PHONY: signoff-top-build signoff-sc-eco-build
+.PHONY: signoff-top-build signoff-sc-eco-build signoff-handoff
 signoff-top-build:
-	$(MAKE) -j1 top-final handoff
+	$(MAKE) -j1 top-final
+
+signoff-handoff:
+	$(MAKE) -j1 handoff eco-handoff top-eco-handoff
 
 signoff-sc-eco-build:
 	$(MAKE) -j1 sc-eco sc-eco-views

@@ -168,10 +168,10 @@ $(TOP)/7_cts.odb: $(TOP)/7_cts.sum $(TOP)/5_2_place.odb
 	@cat $(TOP)/reports/7_cts.rpt $(TOP)/reports/7_cts_taps.rpt
 
 # Global routing is judged on its own before the detailed router, which is most of the top's run
-# time and gets more threads. The clock nets keep to M4 to M7: on M6 and M7 only the partition
-# pins spread twice as far (runs/txf_top_grt_6.rst).
+# time and gets a thread for every core. The clock nets keep to M4 to M7: on M6 and M7 only the
+# partition pins spread twice as far (runs/txf_top_grt_6.rst).
 TOP_CLOCK_LAYERS := M4-M7
-TOP_ROUTE_THREADS := 12
+TOP_ROUTE_THREADS := 15
 
 $(TOP)/8_grt.sum: $(TOP)/7_cts.sum FORCE
 	@$(call stage_sum,$< flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl flow/txf_top/grt.tcl flow/txf_top/report.tcl,$(TOP_ENV) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS))

@@ -91,3 +91,5 @@ txf_sc_bench_seeds_1,txf_sc,bench (random starts 1 to 16),,,,,,,026c364,partitio
 txf_top_repeat_1,both,each stage run again from its own input (make repeat-sc / repeat-top),,,,,,,0c73b44,every partition stage (1_synth to 9_final) and the top's 1_synth to 5_2_place and 8_grt repeat exactly; the top's 7_cts did not (optimize_mirroring flipped 12 cells); without the step it repeats (11 of 11 outputs); REPEAT_VARY=1 seen to fail on 3_pdn
 txf_sc_port_paths_1,txf_sc,routed partition timed with the SDC read before and after its parasitics; signoff --only timing,0.0454,0.0,0.0092,,,1865.7,c3d0225,worst port-path hold at FF +5.8 ps (old order) and +11.6 ps (new) against +9.2 ps in sign-off; setup +45.4 ps in all three
 release_6,all four,clean-checkout make signoff SIGNOFF_ARGS=--record (not finished at the session's end; top in its 8_slew route),0.0454,0.0,0.0092,0,0,1865.7,64e8d10,SIGNOFF PASS at txf_sc (+45.4/+9.2 ps) and txf_sc_eco (+38.1/+9.8 ps); ECO route retried once on DRT-1231; top 8_grt setup -27.9 ps and hold -53.7 ps at FF; 8_route 0 violations in 4712 s; 8_post setup +6.3 ps at SS and hold +4.0 ps at FF on the flow's extraction; top stages through 8_grt the same bytes as a second build; top sign-off not reached
+txf_top_short_reset_1,txf_top,bench (reset_core with a core reset of 0.05 to 2.5 ns),,,,,,,369364a,lane_take ff and irq high in cycles 3 and 4 after a 0.05 ns core reset with the two-stage synchronizer; six stages keep both low; signoff --only bench 15 of 15 and make eco-bench 12 of 12 pass
+txf_sc_views_1,txf_sc,views and hand-off SDC rewritten on the routed partition of 23c7c92,,,,,,,327b60a,hand-off SDC reference pins 1872 of 1872 as sign-off reads them at SS TT FF in both modes (0 of 1872 before); check arcs with derates match flat within 0.00 ps on 129 lane ports (old views 9.0 to 11.0 ps hold better at FF); early derate 0.87 on the partition instances at the top

@@ -21,15 +21,24 @@ The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`, `d
 levels at that commit (4 h 21 min, hand-off included) gives **SIGNOFF PASS at txf_sc, txf_sc_eco,
 txf_top and txf_top_eco**. The project's own scripts pass except two listed misses after three
 attempts each: the partition's clock insertion and the top's tap skew (`signoff/pending`). Release
-1.0 (commit 56216c0, runs/release_3.rst) did not sign off the top. The RTL is frozen at commit
-0a18909; the late change is a patch in `eco/` applied to a copy.
+1.0 (commit 56216c0, runs/release_3.rst) did not sign off the top. The late change is a patch in
+`eco/` applied to a copy.
 
-**Release 1.2 is not yet made.** Its candidate is commit 64e8d10, whose flow reads the partition's
-SDC after its parasitics, buffers `test_mode` across the strip, drops the one top step that did not
-repeat, and retries the partition ECO's route on DRT-1231. Its clean-checkout run
-(runs/release_6.rst) gives SIGNOFF PASS at txf_sc (setup +45.4 ps, hold +9.2 ps) and txf_sc_eco
-(+38.1 and +9.8 ps). When this was written the top was in the detailed route of its last slew stage, and every top stage up to its global route was the same bytes as in a second build of the same commit. The top of release 1.2 is not signed off, and flat timing has not run on it. The partition rows of the table come from that run, and
-the top's rows from release 1.1.
+**Release 1.2 is not yet made.** Two clean-checkout runs of the same scripts, release_6 at 64e8d10
+on one kind of host and release_7 at 23c7c92 on another (runs/release_6.rst, runs/release_7.rst),
+give SIGNOFF PASS at txf_sc (setup +45.4 ps, hold +9.2 ps) and txf_sc_eco (+38.1 and +9.8 ps) and
+agree to the digit in every figure that both recorded, up to the top's ECO stage. Neither reached
+the top's sign-off within its session: the top's detailed routes take most of a run.
+
+**The current commit is not laid out.** Since 23c7c92 the top's core reset synchronizer has six
+stages, so that a short core reset no longer lets `lane_take` and `irq` through
+(runs/txf_top_short_reset_1.rst), the hand-off SDC is written per mode and corner after the
+extraction, the Liberty views carry the derates in their check arcs, and the top derates the views'
+early delays by 0.87 (runs/txf_sc_views_1.rst). The top's detailed routes now get every core, and
+the top's sign-off runs beside the hand-off. The next clean-checkout run lays all of this out;
+until then the partition rows of the table come from release_6, whose partition figures release_7
+repeats, and the top's rows from release 1.1,
+whose top has the two-stage synchronizer and whose views lack the derates in their check arcs.
 
 Release 1.1, level by level:
 
@@ -87,7 +96,9 @@ Release 1.1, level by level:
 Closed:
 
 - Specification, interface, review table with the rows of Revision 1 (R12 to R16), and the late change.
-- RTL of both levels at full size with `NUM_SC` = 8, frozen at commit 0a18909. The design is about two
+- RTL of both levels at full size with `NUM_SC` = 8, frozen at commit 0a18909 and changed once since, at
+  369364a, where the top's core-domain reset synchronizer gained four stages so that a core reset of any
+  width keeps `lane_take` and `irq` low (runs/txf_top_short_reset_1.rst). The design is about two
   thirds of the estimated 194,000 cells; it was neither padded nor cut.
 - Testbench and the partition's own bench, coverage and mutants in CI; gate simulation, scan shift
   and the four-state reset simulation at both levels.
@@ -107,6 +118,11 @@ Closed:
   (`reports/9_final_case_nets.rpt` at each level).
 - `make repeat-top` and `make repeat-sc` run a stage again and compare its outputs; the top no
   longer runs `optimize_mirroring`, the one step found not to repeat (runs/txf_top_repeat_1.rst).
+- The hand-off SDC is written after the extraction, one file per mode and corner, with sign-off's
+  reference registers (`make handoff-sdc`), and the Liberty views carry the derates in their setup and
+  hold arcs (`make flat-views`); the top derates the views' early delays by 0.87 (Integration notes,
+  Timing views; runs/txf_sc_views_1.rst). Both are checked on the partition of 23c7c92 and not yet
+  built into a release.
 - `make handoff` builds GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and the SDC
   of each mode for both levels, the per-partition port budgets from the floorplan, and the ECO
   partition's database and views, in `build/handoff/` (built in the release 1.0, release_4 and release 1.1 runs).
@@ -126,10 +142,15 @@ Open (rows of `signoff/pending` where they are misses of a check):
 - The longest lane hop is 421.7 um against the 375 um reach (419.7 um in release_5).
 - Repeatability: every stage of the partition repeats exactly on one machine, and so does the top
   up to its global route, in a second run of each stage and in a second build from a clean clone
-  (runs/txf_top_repeat_1.rst, runs/release_6.rst). The top's stages after the global route were
-  not run twice, and no second machine was available, so a difference from the host alone is
-  neither shown nor ruled out. The partition still runs `optimize_mirroring`, which did not repeat
-  at the top; its stages have repeated in every run so far.
+  (runs/txf_top_repeat_1.rst, runs/release_6.rst). A third build on another kind of host gave the
+  same figures as release_6 in both partition sign-off runs and in every top stage report that both
+  recorded, up to the ECO stage's repair (runs/release_7.rst). The top's stages from the ECO stage's
+  route on have not been built twice. The partition still runs `optimize_mirroring`, which did not
+  repeat at the top; its stages have repeated in every run so far.
+- The partition views' clock-to-output arcs hold one, late, delay. The early side is covered by the
+  0.87 derate; the late side of 87 symbol outputs and `scan_out` falls up to 17.3 ps short of the
+  netlist at SS at the top's loads, and no margin covers it in the top's sign-off, which reads the
+  views. Flat timing reads the netlists (Integration notes, Timing views).
 - The partition's flow now reads its SDC again once a stage's parasitics are in. Its worst port
   path then reads hold at FF 2.4 ps longer than sign-off (+11.6 against +9.2 ps), where it read
   3.4 ps shorter before (runs/txf_sc_port_paths_1.rst).
@@ -157,7 +178,9 @@ placement with its checks, `signoff run --early` at both levels and the floorpla
 |---|---|
 | `make signoff` | both levels from a clean checkout to GDS, the hand-off views, the whole `signoff` run of each level and the project's own scripts; hours, outside CI |
 | `make sc-final`, `make top-final` | the partition or the top to GDS, a database per stage |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC (each mode and corner) of both levels in `build/handoff/` |
+| `make handoff-sdc`, `make handoff-sdc-eco` | each hand-off SDC's port delays and reference registers against the constraints as sign-off reads them |
+| `make flat-views` | the partition's lane inputs through its Liberty views against its netlist and extraction, at SS and FF |
 | `make targets` | partition utilization, channel widths, SLVT share, lane port to partition latency, partition insertion delay |
 | `make scan-shift-sc`, `make scan-shift-top` | a pattern through every scan chain of the gate netlist |
 | `make xprop` | four-state reset simulation in Icarus, RTL and gate netlists |

@@ -713,8 +713,11 @@ The top is routed in five stages after the tree, each with a database of its own
   partition pins spread twice as far, and a cut of every wire at 100 um in the
   tree stage added 2,000 buffers to the band and took the overflow from 457 to
   11,516 (runs/txf_top_grt_6.rst).
-- Detailed route (``8_route``), twelve threads, with M5 obstructed over the
-  partitions as in global routing.
+- Detailed route (``8_route``), with M5 obstructed over the partitions as in
+  global routing. It serves only the extraction that the ECO stage repairs on,
+  since that stage routes every net again, so it stops after the router's
+  first iteration (runs/txf_top_route_8.rst). Every detailed route of the top
+  runs fifteen threads.
 - ECO (``8_eco``) on the routed top's own extraction: threshold swaps on failing
   setup paths at SS (RVT to the LVT cell of the same layout, no new wire; a round
   that makes hold worse is taken back), the tap chains set again, a slew and load

@@ -24,10 +24,10 @@ close $trunk_list
 # the kit's technology LEF has no antenna rules, so this finds nothing and no diode is placed
 check_antennas -report_file $out/reports/8_antenna.rpt
 
-# Twenty iterations: on this band the violations fall to a handful by about the twentieth, and
-# after the fortieth an iteration took 5 to 40 minutes on a single worker without clearing the
-# last three (runs/txf_top_route_2.rst). What is left is for the sign-off's routing check to list.
-detailed_route -output_drc $out/reports/8_route_drc.rpt -droute_end_iter 20 -verbose 1
+# The router's first iteration only: this route serves the ECO stage's extraction, and the ECO stage
+# removes every signal wire and routes the top again. The later iterations took 74 of its 115
+# minutes and moved the ECO stage's result by little (runs/txf_top_route_8.rst).
+detailed_route -output_drc $out/reports/8_route_drc.rpt -droute_end_iter 0 -verbose 1
 
 unobstruct_partition_m5
 write_db $out/8_route.odb

@@ -34,8 +34,10 @@ the top's sign-off within its session: the top's detailed routes take most of a 
 stages, so that a short core reset no longer lets `lane_take` and `irq` through
 (runs/txf_top_short_reset_1.rst), the hand-off SDC is written per mode and corner after the
 extraction, the Liberty views carry the derates in their check arcs, and the top derates the views'
-early delays by 0.87 (runs/txf_sc_views_1.rst). The top's detailed routes now get every core, and
-the top's sign-off runs beside the hand-off. The next clean-checkout run lays all of this out;
+early delays by 0.87 (runs/txf_sc_views_1.rst). The top's detailed routes now get every core, its
+first detailed route, whose wires the ECO stage removes, stops after one iteration (80 minutes
+saved, the same timing after the swaps within 1.7 ps, runs/txf_top_route_8.rst), and the top's
+sign-off runs beside the hand-off. The next clean-checkout run lays all of this out;
 until then the partition rows of the table come from release_6, whose partition figures release_7
 repeats, and the top's rows from release 1.1,
 whose top has the two-stage synchronizer and whose views lack the derates in their check arcs.
@@ -147,6 +149,10 @@ Open (rows of `signoff/pending` where they are misses of a check):
   recorded, up to the ECO stage's repair (runs/release_7.rst). The top's stages from the ECO stage's
   route on have not been built twice. The partition still runs `optimize_mirroring`, which did not
   repeat at the top; its stages have repeated in every run so far.
+- A probe build of the current commit (the partition copied from release_7) took the top's global
+  route through more than two rounds of fifteen congestion iterations, turning off the non-default
+  rule of three clock nets, where release_7 needed eleven iterations. It had not ended when this
+  was written; the next run's global route is the first thing to read.
 - The partition views' clock-to-output arcs hold one, late, delay. The early side is covered by the
   0.87 derate; the late side of 87 symbol outputs and `scan_out` falls up to 17.3 ps short of the
   netlist at SS at the top's loads, and no margin covers it in the top's sign-off, which reads the

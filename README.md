@@ -37,10 +37,10 @@ extraction, the Liberty views carry the derates in their check arcs, and the top
 early delays by 0.87 (runs/txf_sc_views_1.rst). The top's detailed routes now get every core, its
 first detailed route, whose wires the ECO stage removes, stops after one iteration (80 minutes
 saved, the same timing after the swaps within 1.7 ps, runs/txf_top_route_8.rst), and the top's
-sign-off runs beside the hand-off. The next clean-checkout run lays all of this out;
-until then the partition rows of the table come from release_6, whose partition figures release_7
-repeats, and the top's rows from release 1.1,
-whose top has the two-stage synchronizer and whose views lack the derates in their check arcs.
+sign-off runs beside the hand-off. The next clean-checkout run lays all of this out. Until then
+the partition rows of the table come from release_6, whose partition figures release_7 repeats, and
+the top's rows from release 1.1, whose top has the two-stage synchronizer and whose views lack the
+derates in their check arcs.
 
 Release 1.1, level by level:
 

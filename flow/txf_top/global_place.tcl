@@ -337,7 +337,17 @@ close $report
 # Timing-driven placement, with its repairs kept out of the netlist. Kept, they buffered wires
 # between cells that were still far from their final places, so that lane_take[7] left its port
 # for x = 192 um and came back through seven buffers (-486 ps at SS after the tree).
-global_placement -timing_driven -density $::env(DENSITY) -keep_resize_below_overflow 0
+#
+# The placer stops at an overflow of 0.12, not at its default of 0.10. On this floorplan the
+# overflow falls smoothly to about 0.104 and then stalls near 0.101; what holds that last tenth was
+# not traced. Release_7's placement crossed 0.10 at its 512th iteration. With the six-stage core
+# reset synchronizer the placer stayed at 0.101 to 0.102 from its 520th to its 755th iteration while
+# its density penalty grew ten thousand times and spread the cells: 848,577 um of legalized wire
+# length against 708,990, and a global route that ended with 7,061 gcells of overflow (27.4% of the
+# tracks used against 19.7%) or, with the clock rules kept, dropped one rule after another and had
+# not ended after three and a half hours. At 0.12 the placer stops at its 420th iteration, at
+# 626,917 um, before the stall (runs/txf_top_gpl_1.rst).
+global_placement -timing_driven -density $::env(DENSITY) -keep_resize_below_overflow 0 -overflow 0.12
 
 # The legalizer treats any region as an exclusive fence and fails on the
 # cells that global placement left inside. Drop it and release the anchors.

@@ -59,3 +59,25 @@ flow/txf_top/global_place.tcl stops the placer at an overflow of 0.12 (``-overfl
 ahead of the stall in both traces. On the probe's inputs with that script the placer stopped at its
 420th iteration at 626,917 um of half-perimeter wire length (release_7: 637,044 um at its 512th),
 and the lane words took 2,869 repeaters in the channels.
+
+The same probe build then ran the clock-tree stage and the global route with the mended placement
+(at four threads, beside the release_9 run's partition stages; the scripts are those of a359657,
+whose comment in flow/txf_top/global_place.tcl differs from the probe's copy only in its words):
+
+==============================  ===========================  ===========================
+figure                          release_7                    probe, mended placement
+==============================  ===========================  ===========================
+legalized wire length           708,990 um                   692,573 um
+7_cts, SS                       setup -16.6, hold -78.0 ps   setup -11.6, hold -15.5 ps
+7_cts, FF                       hold -69.1 ps                hold -39.9 ps
+global route                    0 overflow in 11 rounds      0 overflow in 12 rounds
+global route, tracks used       19.7%                        19.4%
+global route, wire length       898,618 um                   888,643 um
+8_grt, SS                       setup -27.9, hold -63.8 ps   setup -42.4, hold -1.6 ps
+8_grt, FF                       hold -53.7 ps                hold -27.9 ps
+partition pins, late, at SS     ..                           428.0 to 445.3 ps
+longest lane hop                421.7 um (release_6)         436.4 um
+==============================  ===========================  ===========================
+
+The global route took 8 min 38 s. The stage report lines are the first two of
+``reports/7_cts.rpt`` and ``reports/8_grt.rpt``; the longest hop is from ``reports/8_grt_hops.rpt``.

@@ -220,7 +220,7 @@ $(TOP)/8_post.odb: $(TOP)/8_post.sum $(TOP)/8_eco.odb
 
 # a last slew pass on the swapped top's extraction, with only the touched nets routed again
 $(TOP)/8_slew.sum: $(TOP)/8_post.sum FORCE
-	@$(call stage_sum,$< flow/txf_top/slew_route.tcl flow/txf_top/eco_slew.tcl flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS))
+	@$(call stage_sum,$< flow/txf_top/slew_route.tcl flow/txf_top/hold_delay.tcl flow/txf_top/eco_slew.tcl flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS))
 
 $(TOP)/8_slew.odb: $(TOP)/8_slew.sum $(TOP)/8_post.odb
 	@echo "txf_top 8_slew"

@@ -2,6 +2,7 @@ source flow/corners.tcl
 source flow/txf_top/stage_report.tcl
 source flow/txf_top/partitions.tcl
 source flow/txf_top/eco_slew.tcl
+source flow/txf_top/hold_delay.tcl
 load_stage 8_post.odb
 set block [ord::get_db_block]
 
@@ -36,6 +37,12 @@ foreach net [$block getNets] {
 
 set eco_slew_count 200000
 set slew_message [eco_slew_repair 290 8_slew_repair]
+
+# Hold on the routed extraction. The ECO stage repairs hold on its own extraction before it routes
+# every net again, and that route moves hold: in release_9 the scan shift paths between the slices
+# of neighbouring columns went from +10.2 ps at FF after the repair to -9.1 ps after the route
+# (runs/release_9.rst). Delay cells with 5 ps of margin here; only their nets are routed again.
+set final_hold_cells [hold_delay_repair 5 5 4]
 legalize_changed $known
 
 # the nets whose pins were changed, moved or added lose their wires
@@ -77,6 +84,7 @@ write_db $out/8_slew.odb
 
 set report [open $out/reports/8_slew_repair.rpt a]
 puts $report $slew_message
+puts $report "hold delay cells $final_hold_cells"
 puts $report "cells added [expr {[llength [$block getInsts]] - [dict size $known]}], nets routed again [dict size $touched], wires removed $destroyed"
 close $report
 

@@ -3,7 +3,7 @@
 # at SS has room for it, and delays that pin alone: the largest of the five whose delay at SS
 # (about 90, 67, 50, 35 and 20 ps at 1.5 fF) leaves 20 ps or more of that room. This is the method
 # of the ECO stage's repair (flow/txf_top/eco_repair.tcl), as a procedure for the last stage.
-# Returns the number of delay cells inserted.
+# A path whose data pins have no room keeps its slack. Returns the number of delay cells inserted.
 proc hold_delay_repair {hold_margin port_hold_margin rounds} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -19,13 +19,21 @@ proc hold_delay_repair {hold_margin port_hold_margin rounds} {
         if {!$from_port && [sta::time_sta_ui [$path_end slack]] >= $hold_margin} {
           continue
         }
-        lappend paths [lreverse [[$path_end path] pins]]
+        set start [get_full_name [get_property $path_end startpoint]]
+        lappend paths [list $start [lreverse [[$path_end path] pins]]]
       }
     }
     set endpoints [llength $paths]
     set targets [dict create]
-    foreach path $paths {
+    foreach item $paths {
+      lassign $item start path
       foreach pin $path {
+        # A path's pins run back from its endpoint through its startpoint into the clock network;
+        # a delay cell there would move the clock of every register behind it, so the search
+        # stops at the startpoint.
+        if {[get_full_name $pin] eq $start} {
+          break
+        }
         if {[get_property $pin direction] ne "input" || [string match */CLK [get_full_name $pin]]
             || [sta::sta_to_db_pin $pin] eq "NULL"} {
           continue

@@ -39,9 +39,9 @@ set eco_slew_count 200000
 set slew_message [eco_slew_repair 290 8_slew_repair]
 
 # Hold on the routed extraction. The ECO stage repairs hold on its own extraction before it routes
-# every net again, and that route moves hold: in release_9 the scan shift paths between the slices
-# of neighbouring columns went from +10.2 ps at FF after the repair to -9.1 ps after the route
-# (runs/release_9.rst). Delay cells with 5 ps of margin here; only their nets are routed again.
+# every net again, and that route moves hold: in release_9, paths between neighbouring columns
+# (scan shift between slices, lane stations into slices) went from +10.2 ps at FF after the repair
+# to -9.1 ps after the route (runs/release_9.rst). Delay cells with 5 ps of margin here; only their nets are routed again.
 set final_hold_cells [hold_delay_repair 5 5 4]
 legalize_changed $known
 

@@ -19,21 +19,27 @@ proc hold_delay_repair {hold_margin port_hold_margin rounds} {
         if {!$from_port && [sta::time_sta_ui [$path_end slack]] >= $hold_margin} {
           continue
         }
-        set start [get_full_name [get_property $path_end startpoint]]
-        lappend paths [list $start [lreverse [[$path_end path] pins]]]
+        # the data pins only, from the endpoint back to the pin after the startpoint: the path's
+        # pins also run through the clock network to its startpoint, and a delay cell there would
+        # move the clock of every register behind it
+        set pins [[$path_end path] pins]
+        set names [lmap pin $pins {get_full_name $pin}]
+        set start [lsearch -exact $names [get_full_name [get_property $path_end startpoint]]]
+        set end [lsearch -exact $names [get_full_name [get_property $path_end endpoint]]]
+        if {$start < 0 || $end < 0} {
+          error "hold repair: startpoint or endpoint not on its path"
+        }
+        if {$start < $end} {
+          lappend paths [lreverse [lrange $pins [expr {$start + 1}] $end]]
+        } else {
+          lappend paths [lrange $pins $end [expr {$start - 1}]]
+        }
       }
     }
     set endpoints [llength $paths]
     set targets [dict create]
-    foreach item $paths {
-      lassign $item start path
+    foreach path $paths {
       foreach pin $path {
-        # A path's pins run back from its endpoint through its startpoint into the clock network;
-        # a delay cell there would move the clock of every register behind it, so the search
-        # stops at the startpoint.
-        if {[get_full_name $pin] eq $start} {
-          break
-        }
         if {[get_property $pin direction] ne "input" || [string match */CLK [get_full_name $pin]]
             || [sta::sta_to_db_pin $pin] eq "NULL"} {
           continue

@@ -1,8 +1,8 @@
 name,figure,value
 txf_sc,bench_latency_cycles,138
 txf_sc,bench_sc_line_gbps,128
-txf_sc,bench_window_end_ns,21367.5
-txf_sc,bench_window_start_ns,8683
+txf_sc,bench_window_end_ns,21371.5
+txf_sc,bench_window_start_ns,8687
 txf_sc,cell_area_um2,1865.73
 txf_sc,core_area_um2,6072.96
 txf_sc,die_area_um2,6205.79
@@ -10,15 +10,15 @@ txf_sc,excepted_endpoints,0
 txf_sc,exceptions,4
 txf_sc,hold_slack_ns,0.009211
 txf_sc,period_ns,1
-txf_sc,power_mw,40.2453
+txf_sc,power_mw,40.2495
 txf_sc,setup_slack_ns,0.045395
 txf_sc,synth_cells,10598
 txf_sc,timed_endpoints,11082
 txf_sc,wire_length_um,78929.8
 txf_sc_eco,bench_latency_cycles,138
 txf_sc_eco,bench_sc_line_gbps,128
-txf_sc_eco,bench_window_end_ns,21367.5
-txf_sc_eco,bench_window_start_ns,8683
+txf_sc_eco,bench_window_end_ns,21371.5
+txf_sc_eco,bench_window_start_ns,8687
 txf_sc_eco,cell_area_um2,1905.81
 txf_sc_eco,core_area_um2,6072.96
 txf_sc_eco,die_area_um2,6205.79
@@ -26,7 +26,7 @@ txf_sc_eco,excepted_endpoints,0
 txf_sc_eco,exceptions,4
 txf_sc_eco,hold_slack_ns,0.009843
 txf_sc_eco,period_ns,1
-txf_sc_eco,power_mw,40.3033
+txf_sc_eco,power_mw,40.3074
 txf_sc_eco,setup_slack_ns,0.038073
 txf_sc_eco,synth_cells,10673
 txf_sc_eco,timed_endpoints,11082

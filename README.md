@@ -24,23 +24,28 @@ attempts each: the partition's clock insertion and the top's tap skew (`signoff/
 1.0 (commit 56216c0, runs/release_3.rst) did not sign off the top. The late change is a patch in
 `eco/` applied to a copy.
 
-**Release 1.2 is not yet made.** Two clean-checkout runs of the same scripts, release_6 at 64e8d10
-on one kind of host and release_7 at 23c7c92 on another (runs/release_6.rst, runs/release_7.rst),
-give SIGNOFF PASS at txf_sc (setup +45.4 ps, hold +9.2 ps) and txf_sc_eco (+38.1 and +9.8 ps) and
-agree to the digit in every figure that both recorded, up to the top's ECO stage. Neither reached
-the top's sign-off within its session: the top's detailed routes take most of a run.
+**Release 1.2 is not yet made.** The run that lays out the current design, release_9
+(runs/release_9.rst), started as a clean-checkout `make signoff` of commit a359657 on an Intel Xeon
+at 2.0 GHz with 15 cores. It was continued twice in the same build folder, at c42e207 and at
+b24e1d7, after changes to the top's last stage, so its top stages from `8_slew` on come from
+b24e1d7 and every earlier stage from a359657 (the flow rebuilds a stage when its inputs' checksum
+changes). When this was written the top was in that last stage: the top and the ECO top have not been signed
+off on this layout, and the top's rows of the table still come from release 1.1 (runs/release_5.rst),
+whose top has the two-stage synchronizer.
 
-**The current commit is not laid out.** Since 23c7c92 the top's core reset synchronizer has six
-stages, so that a short core reset no longer lets `lane_take` and `irq` through
-(runs/txf_top_short_reset_1.rst), the hand-off SDC is written per mode and corner after the
-extraction, the Liberty views carry the derates in their check arcs, and the top derates the views'
-early delays by 0.87 (runs/txf_sc_views_1.rst). The top's detailed routes now get every core, its
-first detailed route, whose wires the ECO stage removes, stops after one iteration (80 minutes
-saved, the same timing after the swaps within 1.7 ps, runs/txf_top_route_8.rst), and the top's
-sign-off runs beside the hand-off. The next clean-checkout run lays all of this out. Until then
-the partition rows of the table come from release_6, whose partition figures release_7 repeats, and
-the top's rows from release 1.1, whose top has the two-stage synchronizer and whose views lack the
-derates in their check arcs.
+It lays out the six-stage core reset synchronizer (a core reset of any width keeps `lane_take` and
+`irq` low, runs/txf_top_short_reset_1.rst), writes the hand-off SDC per mode and corner after the
+extraction, gives the Liberty views the derates in their check arcs and derates the views' early
+delays by 0.87 at the top (runs/txf_sc_views_1.rst). Two flow changes came with it: the top's
+global placement stops at an overflow of 0.12, ahead of a stall of the placer that spread the cells
+and kept the global route from ending (runs/txf_top_gpl_1.rst), and the top's last stage repairs
+hold on the routed extraction, since the ECO stage's route of every net took hold at FF from +10.2
+to -9.1 ps (runs/release_9.rst).
+
+- **txf_sc: SIGNOFF PASS** in release_9, 28 checks (setup +45.4 ps at SS, hold +9.2 ps at FF,
+  40.249 mW), the same timing as release_6 and release_7 to the digit.
+- **txf_sc_eco: SIGNOFF PASS** in release_9, 29 checks (setup +38.1 ps, hold +9.8 ps).
+- **txf_top, txf_top_eco**: not signed off on this layout yet.
 
 Release 1.1, level by level:
 
@@ -64,24 +69,24 @@ Release 1.1, level by level:
 | bench runs | all pass | 11 of 11 (top), 3 of 3 (partition bench); 15 of 15 on the patched RTL | `make ci`, runs/txf_sc_eco_bench_1.rst |
 | mutants | 26 of 30 and 14 of 20 (control) | txf_sc 27 of 30 and 18 of 20 by its own bench, txf_top 29 of 30 and 19 of 20 | runs/txf_top_mutants_1.rst, runs/release_1.rst |
 | coverage | 90% of lines and branches | txf_sc 99.8% / 99.4%, txf_top 99.4% / 99.1% | `make ci` |
-| txf_sc setup at SS, routed and extracted | 0 ps | +45.4 ps | runs/release_6.rst |
-| txf_sc hold at FF | 0 ps | +9.2 ps | runs/release_6.rst |
-| txf_sc port skew at SS | at most 50 ps | 23.3 ps | runs/release_6.rst |
-| txf_sc IR drop | 0.8% (level's share) | 0.79% (estimate, macro power assumed) | runs/release_6.rst |
-| txf_sc DRC, LVS | clean | clean in every judged rule | runs/release_6.rst |
-| partition die area | 6,010 to 6,480 um2 | 6,205.8 um2 (83.862 x 74.000 um) | runs/release_6.rst |
+| txf_sc setup at SS, routed and extracted | 0 ps | +45.4 ps | runs/release_9.rst |
+| txf_sc hold at FF | 0 ps | +9.2 ps | runs/release_9.rst |
+| txf_sc port skew at SS | at most 50 ps | 23.3 ps | runs/release_9.rst |
+| txf_sc IR drop | 0.8% (level's share) | 0.79% (estimate, macro power assumed) | runs/release_9.rst |
+| txf_sc DRC, LVS | clean | clean in every judged rule | runs/release_9.rst |
+| partition die area | 6,010 to 6,480 um2 | 6,205.8 um2 (83.862 x 74.000 um) | runs/release_9.rst |
 | partition utilization, routed | 53% +- 2 | 52.9% (53.6% with the ECO) | `make target-utilization`, runs/release_6.rst |
 | plain channels | at most 12 um | 11.90 um | `make target-channels` |
 | SLVT share | at most 28% of cells | 3.8% (partition, release_6), 3.0% (top, release_5) | `make target-slvt`, runs/release_6.rst, runs/release_5.rst |
 | partition insertion delay at SS | 200 ps (specification) | 250.3 ps from the pin (**miss**) | `make target-insertion`, runs/release_6.rst, runs/txf_sc_clock_vt_1.rst |
 | partition port registers (review R14) | within 10 ps of each other | 15.6 ps at SS (**miss**) | `make target-insertion`, runs/release_6.rst, runs/txf_sc_port_clock_1.rst |
-| late change, txf_sc_eco | same limits, frozen cells held | SIGNOFF PASS; setup +38.1 ps, hold +9.8 ps | runs/release_6.rst, runs/txf_sc_eco_1.rst |
+| late change, txf_sc_eco | same limits, frozen cells held | SIGNOFF PASS; setup +38.1 ps, hold +9.8 ps | runs/release_9.rst, runs/txf_sc_eco_1.rst |
 | input port to partition port | at most 5 cycles | 3 cycles on every lane into every partition | `make target-latency` on release_6's `7_cts.odb` |
 | top clock to partition pins at SS | at most 400 ps | 422.4 to 454.6 ps on the flow's extraction (**miss**) | runs/release_5.rst |
 | top and port registers to their targets at SS and FF | within 20 ps and 10 ps | 22 misses at SS (16 of them the 400 ps budget above) and 2 at FF on the routed top (**miss**) | `make targets`, runs/release_5.rst |
-| txf_top global route | no overflow, timing nearly met | no overflow | runs/txf_top_grt_9.rst, runs/release_5.rst |
+| txf_top global route | no overflow, timing nearly met | no overflow in 12 rounds; setup -42.4 ps at SS, hold -27.9 ps at FF | runs/txf_top_gpl_1.rst, runs/release_9.rst |
 | txf_top detailed route | no violation | 0; 0 again after the ECO stage's and the slew stage's routes; none in sign-off | runs/release_5.rst |
-| longest lane hop | at most four pitches (375 um) | 421.7 um (**miss**) | runs/release_6.rst (`reports/8_grt_hops.rpt`) |
+| longest lane hop | at most four pitches (375 um) | 436.4 um (**miss**) | runs/release_9.rst (`reports/8_grt_hops.rpt`) |
 | die | 765 x 102 um (plan) | 765.990 x 108.000 um (**miss**) | runs/txf_top_grt_9.rst |
 | txf_top floorplan check | every rule | passes | `make top-floorplan-check`, runs/release_5.rst |
 | txf_top setup at SS | 0 ps | +9.2 ps | runs/release_5.rst |
@@ -123,8 +128,7 @@ Closed:
 - The hand-off SDC is written after the extraction, one file per mode and corner, with sign-off's
   reference registers (`make handoff-sdc`), and the Liberty views carry the derates in their setup and
   hold arcs (`make flat-views`); the top derates the views' early delays by 0.87 (Integration notes,
-  Timing views; runs/txf_sc_views_1.rst). Both are checked on the partition of 23c7c92 and not yet
-  built into a release.
+  Timing views; runs/txf_sc_views_1.rst). The partition's views and SDC were built in release_9.
 - `make handoff` builds GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and the SDC
   of each mode for both levels, the per-partition port budgets from the floorplan, and the ECO
   partition's database and views, in `build/handoff/` (built in the release 1.0, release_4 and release 1.1 runs).
@@ -141,7 +145,12 @@ Open (rows of `signoff/pending` where they are misses of a check):
   up to 24 ps after that (runs/release_4.rst, runs/release_5.rst).
 - The partition's port registers spread over 15.6 ps at SS against the 10 ps of R14 (20.4 ps in
   release_5).
-- The longest lane hop is 421.7 um against the 375 um reach (419.7 um in release_5).
+- The longest lane hop is 436.4 um against the 375 um reach in release_9 (421.7 um in release_6).
+- The top's global placement stops at an overflow of 0.12, ahead of the placer's stall near 0.101,
+  which with the six-stage synchronizer spread the cells by a fifth and kept the global route from
+  ending; the route now ends without overflow in 12 rounds (runs/txf_top_gpl_1.rst).
+- The top's last stage repairs hold on the routed extraction with delay cells on data pins
+  (flow/txf_top/hold_delay.tcl, runs/release_9.rst).
 - Repeatability: every stage of the partition repeats exactly on one machine, and so does the top
   up to its global route, in a second run of each stage and in a second build from a clean clone
   (runs/txf_top_repeat_1.rst, runs/release_6.rst). A third build on another kind of host gave the
@@ -149,10 +158,13 @@ Open (rows of `signoff/pending` where they are misses of a check):
   recorded, up to the ECO stage's repair (runs/release_7.rst). The top's stages from the ECO stage's
   route on have not been built twice. The partition still runs `optimize_mirroring`, which did not
   repeat at the top; its stages have repeated in every run so far.
-- A probe build of the current commit (the partition copied from release_7) took the top's global
-  route through more than two rounds of fifteen congestion iterations, turning off the non-default
-  rule of three clock nets, where release_7 needed eleven iterations. It had not ended when this
-  was written; the next run's global route is the first thing to read.
+- Release_9 is no single-commit run from an empty folder: it was continued twice in its build
+  folder after changes to the top's last stage (runs/release_9.rst).
+- The ECO stage's hold loop (flow/txf_top/eco_repair.tcl) walks a path's pins from the clock source
+  and takes the first input pin with setup room, though its comment says the latest. In release_9
+  all its 357 delay cells stand on data pins, but a path whose clock pins carry a slack can send it
+  into the clock network, as the first form of the last stage's repair did (runs/release_9.rst).
+  It is not changed, since that rebuilds the ECO stage and its route.
 - The partition views' clock-to-output arcs hold one, late, delay. The early side is covered by the
   0.87 derate; the late side of 87 symbol outputs and `scan_out` falls up to 17.3 ps short of the
   netlist at SS at the top's loads, and no margin covers it in the top's sign-off, which reads the
@@ -168,7 +180,8 @@ Open (rows of `signoff/pending` where they are misses of a check):
   hold window and runs with `test_mode` at 1, found no difference for any of the five, so none has
   a new test (run record "Mutants of both levels: the survivors compared at the ports").
 
-The figures in the table come from the runs it names: the release 1.1 run at commit 42f9411
+The figures in the table come from the runs it names: release_9 (a359657, its top's last stages at
+b24e1d7), the release 1.1 run at commit 42f9411
 (runs/release_5.rst) or, where named, runs/release_4.rst at a0ca427, runs/release_3.rst (release
 1.0, 56216c0), runs/release_2.rst at
 45f7cd6, runs/release_1.rst at a928665 and earlier runs.

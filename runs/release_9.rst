@@ -85,7 +85,8 @@ stage                   report
 (after the ECO route)   ``ff  setup WNS   224.3 ps  TNS       0.0 ps   hold WNS    -9.1 ps  TNS     -69.1 ps``
 8_post                  ``ss  setup WNS    10.0 ps  TNS       0.0 ps   hold WNS    37.5 ps  TNS       0.0 ps``
                         ``ff  setup WNS   256.9 ps  TNS       0.0 ps   hold WNS    -9.1 ps  TNS     -50.7 ps``
-8_slew                  (not finished when this record was written)
+8_slew                  ``ss  setup WNS   -26.5 ps  TNS    -124.8 ps   hold WNS    37.4 ps  TNS       0.0 ps``
+(b24e1d7)               ``ff  setup WNS   251.5 ps  TNS       0.0 ps   hold WNS     5.0 ps  TNS       0.0 ps``
 ======================  ========================================================================
 
 Stage times at a359657: ``7_cts`` 676 s, ``8_grt`` 923 s, first detailed route 1,658 s (18,830
@@ -131,3 +132,29 @@ left in the second. The ECO stage's loop walks the same list; in this build its 
 stand on data pins (checked on ``8_post.odb``: inputs of hold buffers, of logic cells and of one
 wire buffer), but a path whose clock pins carry a slack can send it into the clock network too.
 That is listed and not changed, since a change there rebuilds the ECO stage.
+
+The last stage at b24e1d7
+-------------------------
+
+The last stage repaired hold as intended: 65 delay cells, hold at FF from -9.1 to +5.0 ps. Its
+slew pass resized 12 drivers and split 23 nets (30 cells); 207 nets were routed again, to 0
+violations; the stage took 3,922 s, most of it in the detailed route's first two iterations. The clock did
+not move: the partition pins read 446.8 to 470.5 ps late at SS before and after.
+
+But setup at SS fell from +10.0 to -26.5 ps (TNS -124.8 ps), on nine word registers of lane 4's west
+station, and one pin is over the slew limit (``lane_repeater_162329672/A``, 336.4 ps against 320).
+A timing run on the stage's own extraction (``8_slew.spef``) shows the worst setup path: from
+``lane_valid[4]`` through ``_22992_`` (AND2x2, 12.3 fF, output slew 77.5 ps) into the delay cell
+``final_hold_delay37299`` (HB2xp67), which takes 102.0 ps at SS before
+``g_lane[4].g_west.u_station.lane_word[26]/D``. The repair chose that cell because the pin had 70
+ps or more of setup room, counting on about 50 ps from an HB2xp67 at 1.5 fF; behind a slow input
+slew the cell takes twice that. The ECO stage's loop uses the same table, but there the global
+route, the threshold swaps and the route that follow absorb the difference; in the last stage
+nothing follows. The repair needs to time setup after each round and take a smaller cell, or none,
+where a cell leaves setup short. That was not done in this session.
+
+Sign-off of the top
+-------------------
+
+The top's and the ECO top's sign-off runs, the hand-off and the project's scripts were running
+when this record was written; their results are not recorded here.

@@ -29,9 +29,12 @@ attempts each: the partition's clock insertion and the top's tap skew (`signoff/
 at 2.0 GHz with 15 cores. It was continued twice in the same build folder, at c42e207 and at
 b24e1d7, after changes to the top's last stage, so its top stages from `8_slew` on come from
 b24e1d7 and every earlier stage from a359657 (the flow rebuilds a stage when its inputs' checksum
-changes). When this was written the top was in that last stage: the top and the ECO top have not been signed
-off on this layout, and the top's rows of the table still come from release 1.1 (runs/release_5.rst),
-whose top has the two-stage synchronizer.
+changes). The top is not signed off on this layout. Its
+last stage took hold at FF from -9.1 to +5.0 ps on the flow's extraction, but its delay cells left
+setup at SS at -26.5 ps (TNS -124.8 ps) on nine lane 4 word registers: behind a slow input slew an
+HB2xp67 took 102 ps where the repair's table counted on about 50. One pin ends over the slew limit
+(336.4 against 320 ps). The top's rows of the table therefore still come from release 1.1
+(runs/release_5.rst), whose top has the two-stage synchronizer. The top's sign-off run on this layout had not ended when this was written.
 
 It lays out the six-stage core reset synchronizer (a core reset of any width keeps `lane_take` and
 `irq` low, runs/txf_top_short_reset_1.rst), writes the hand-off SDC per mode and corner after the
@@ -45,7 +48,8 @@ to -9.1 ps (runs/release_9.rst).
 - **txf_sc: SIGNOFF PASS** in release_9, 28 checks (setup +45.4 ps at SS, hold +9.2 ps at FF,
   40.249 mW), the same timing as release_6 and release_7 to the digit.
 - **txf_sc_eco: SIGNOFF PASS** in release_9, 29 checks (setup +38.1 ps, hold +9.8 ps).
-- **txf_top, txf_top_eco**: not signed off on this layout yet.
+- **txf_top, txf_top_eco**: not signed off on this layout (setup -26.5 ps at SS on the flow's
+  extraction after the last stage).
 
 Release 1.1, level by level:
 
@@ -158,6 +162,10 @@ Open (rows of `signoff/pending` where they are misses of a check):
   recorded, up to the ECO stage's repair (runs/release_7.rst). The top's stages from the ECO stage's
   route on have not been built twice. The partition still runs `optimize_mirroring`, which did not
   repeat at the top; its stages have repeated in every run so far.
+- The top's last stage chooses its hold delay cells from a table of their delay at a sharp input
+  slew and does not time setup after inserting them: in release_9 it left setup at SS at -26.5 ps
+  on lane 4's west station (runs/release_9.rst). It needs a setup check after each round, with a
+  smaller cell or none where a cell leaves setup short, and a new run of the top from `8_slew`.
 - Release_9 is no single-commit run from an empty folder: it was continued twice in its build
   folder after changes to the top's last stage (runs/release_9.rst).
 - The ECO stage's hold loop (flow/txf_top/eco_repair.tcl) walks a path's pins from the clock source

@@ -156,5 +156,20 @@ where a cell leaves setup short. That was not done in this session.
 Sign-off of the top
 -------------------
 
-The top's and the ECO top's sign-off runs, the hand-off and the project's scripts were running
-when this record was written; their results are not recorded here.
+The top's and the ECO top's sign-off runs both fail two checks, which reproduces the flow's reading
+to 0.1 ps. No SIGNOFF line had been printed when this record was written (both runs were still in
+their DRC check), but a failed check leaves no other verdict:
+
+::
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.02651 ns (at least 0), lane_valid[4] to g_lane[4].g_west.u_station.lane_word[26]$_DFF_P_/D; 9 of 12405 endpoints miss, by 0.1248 ns in all
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst lane_repeater_162329672/A 0.3364 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst lane_repeater_162329672/A 0.3364 ns (at most 0.32)
+
+(``txf_top``; ``txf_top_eco`` the same, setup -0.026515 ns and 0.1249 ns in all). The worst slack
+in each of sign-off's timing reports (``timing/MODE/CORNER/*.rpt`` of ``txf_top``): hold +5.0 ps at
+FF, +19.7 ps at TT and +37.4 ps at SS in both modes; setup -26.5 ps at SS in func, +555.0 ps in
+shift. The hand-off, the flat timing and the project's scripts had not run when this record was
+written, and are not reported.

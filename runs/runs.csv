@@ -95,4 +95,4 @@ txf_top_short_reset_1,txf_top,bench (reset_core with a core reset of 0.05 to 2.5
 txf_sc_views_1,txf_sc,views and hand-off SDC rewritten on the routed partition of 23c7c92,,,,,,,327b60a,hand-off SDC reference pins 1872 of 1872 as sign-off reads them at SS TT FF in both modes (0 of 1872 before); check arcs with derates match flat within 0.00 ps on 129 lane ports (old views 9.0 to 11.0 ps hold better at FF); early derate 0.87 on the partition instances at the top
 release_7,all four,clean-checkout make signoff SIGNOFF_ARGS=--record (stopped at the top ECO stage's route to end within the session),0.0454,0.0,0.0092,0,0,1865.7,23c7c92,Intel host where release_6 ran on AMD; SIGNOFF PASS at txf_sc (+45.4/+9.2 ps) and txf_sc_eco (+38.1/+9.8 ps) to the last digit of release_6; same ECO violation counts; top reports 7_cts to 8_repair_placed and ECO cell counts the same as release_6; first top route 7176 s with other work beside it
 txf_top_route_8,txf_top,8_route stopped after the first iteration then 8_eco and 8_post unchanged (trial on release_7's 8_grt),0.0056,0.0,0.0057,0,0,5593.9,23c7c92,first route 2336 s with 19105 violations against 7176 s converged; 8_eco_before setup -39.0 ps against -32.1; after the ECO route and swaps setup +5.6 ps at SS and hold +5.7 ps at FF against +6.3 and +4.0 in release_6
-release_9,all four,"clean-checkout make signoff SIGNOFF_ARGS=--record at a359657, continued in its build folder at c42e207 and b24e1d7 from the top's 8_slew on",-0.0265,-0.1248,0.0050,0,0,5573.9,a359657,"partition SIGNOFF PASS (txf_sc +45.4/+9.2 ps, txf_sc_eco +38.1/+9.8 ps); top placement mended (global route 0 overflow in 12 rounds); ECO route took top hold at FF from +10.2 to -9.1 ps; last stage repaired hold to +5.0 ps but its delay cells left setup at SS at -26.5 ps and one slew at 336.4 ps; top figures are the flow's 8_slew report, not sign-off"
+release_9,all four,"clean-checkout make signoff SIGNOFF_ARGS=--record at a359657, continued in its build folder at c42e207 and b24e1d7 from the top's 8_slew on",-0.0265,-0.1248,0.0050,0,0,5573.9,a359657,"partition SIGNOFF PASS (txf_sc +45.4/+9.2 ps, txf_sc_eco +38.1/+9.8 ps); top placement mended (global route 0 overflow in 12 rounds); ECO route took top hold at FF from +10.2 to -9.1 ps; last stage repaired hold to +5.0 ps but its delay cells left setup at SS at -26.5 ps and one slew at 336.4 ps; sign-off fails slack and electrical at txf_top and txf_top_eco with the same figures (hold +5.0 ps at FF)"

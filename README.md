@@ -27,14 +27,15 @@ attempts each: the partition's clock insertion and the top's tap skew (`signoff/
 **Release 1.2 is not yet made.** The run that lays out the current design, release_9
 (runs/release_9.rst), started as a clean-checkout `make signoff` of commit a359657 on an Intel Xeon
 at 2.0 GHz with 15 cores. It was continued twice in the same build folder, at c42e207 and at
-b24e1d7, after changes to the top's last stage, so its top stages from `8_slew` on come from
-b24e1d7 and every earlier stage from a359657 (the flow rebuilds a stage when its inputs' checksum
-changes). The top is not signed off on this layout. Its
-last stage took hold at FF from -9.1 to +5.0 ps on the flow's extraction, but its delay cells left
-setup at SS at -26.5 ps (TNS -124.8 ps) on nine lane 4 word registers: behind a slow input slew an
-HB2xp67 took 102 ps where the repair's table counted on about 50. One pin ends over the slew limit
-(336.4 against 320 ps). The top's rows of the table therefore still come from release 1.1
-(runs/release_5.rst), whose top has the two-stage synchronizer. The top's sign-off run on this layout had not ended when this was written.
+b24e1d7, after changes to the top's last stage, so its top stages from `8_slew` on come from b24e1d7
+and every earlier stage from a359657 (the flow rebuilds a stage when its inputs' checksum changes).
+The top is not signed off on this layout. Its last stage took hold at FF from -9.1 to +5.0 ps, but
+its delay cells left setup at SS at -26.5 ps (TNS -124.8 ps) on nine lane 4 word registers: behind a
+slow input slew an HB2xp67 took 102 ps where the repair's table counted on about 50. One pin ends
+over the slew limit (336.4 against 320 ps). Sign-off reads the top the same: its `slack` and
+`electrical` checks fail at txf_top and txf_top_eco (9 of 12,405 endpoints), with hold +5.0 ps at
+FF. The top's rows of the table therefore still come from release 1.1 (runs/release_5.rst), whose
+top has the two-stage synchronizer.
 
 It lays out the six-stage core reset synchronizer (a core reset of any width keeps `lane_take` and
 `irq` low, runs/txf_top_short_reset_1.rst), writes the hand-off SDC per mode and corner after the
@@ -48,8 +49,8 @@ to -9.1 ps (runs/release_9.rst).
 - **txf_sc: SIGNOFF PASS** in release_9, 28 checks (setup +45.4 ps at SS, hold +9.2 ps at FF,
   40.249 mW), the same timing as release_6 and release_7 to the digit.
 - **txf_sc_eco: SIGNOFF PASS** in release_9, 29 checks (setup +38.1 ps, hold +9.8 ps).
-- **txf_top, txf_top_eco**: not signed off on this layout (setup -26.5 ps at SS on the flow's
-  extraction after the last stage).
+- **txf_top, txf_top_eco**: not signed off on this layout: `slack` and `electrical` fail (setup
+  -26.5 ps at SS, one slew at 336.4 ps); hold +5.0 ps at FF.
 
 Release 1.1, level by level:
 

@@ -223,14 +223,17 @@ $(TOP)/8_post.odb: $(TOP)/8_post.sum $(TOP)/8_eco.odb
 	@cat $(TOP)/reports/8_post_before.rpt $(TOP)/reports/8_post.rpt
 	@grep "post swap" $(TOP)/8_post.log
 
-# a last slew pass on the swapped top's extraction, with only the touched nets routed again
+# the tap chains set again to the tap-skew target's limits (scripts/targets.mk) and a last slew
+# pass on the swapped top's extraction, with only the touched nets routed again
+top_slew_env = $(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) SC_REPORT=$(TOP_SC_REPORT) \
+  TAP_ROOT_LIMIT=$(TAP_ROOT_LIMIT) TAP_LIMIT=$(TAP_LIMIT) TAP_PORT_LIMIT=$(TAP_PORT_LIMIT)
 $(TOP)/8_slew.sum: $(TOP)/8_post.sum FORCE
-	@$(call stage_sum,$< flow/txf_top/slew_route.tcl flow/txf_top/hold_delay.tcl flow/txf_top/eco_slew.tcl flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS))
+	@$(call stage_sum,$< flow/txf_top/slew_route.tcl flow/txf_top/slew_taps.tcl flow/txf_top/taps.tcl flow/txf_top/hold_delay.tcl flow/txf_top/eco_slew.tcl flow/txf_top/stage_report.tcl flow/txf_top/partitions.tcl $(TOP_SC_REPORT),$(top_slew_env))
 
 $(TOP)/8_slew.odb: $(TOP)/8_slew.sum $(TOP)/8_post.odb
 	@echo "txf_top 8_slew"
-	@$(call run_stage,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/txf_top/slew_route.tcl,$(TOP)/8_slew.log)
-	@cat $(TOP)/reports/8_slew_before.rpt $(TOP)/reports/8_slew_repair.rpt $(TOP)/reports/8_slew.rpt $(TOP)/reports/8_slew_after_ss.rpt
+	@$(call run_stage,$(top_slew_env) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/txf_top/slew_route.tcl,$(TOP)/8_slew.log)
+	@cat $(TOP)/reports/8_slew_before.rpt $(TOP)/reports/8_slew_taps.rpt $(TOP)/reports/8_slew_repair.rpt $(TOP)/reports/8_slew.rpt $(TOP)/reports/8_slew_after_ss.rpt
 	@grep "Number of violations" $(TOP)/8_slew.log | tail -1
 
 $(TOP)/9_final.sum: $(TOP)/8_slew.sum FORCE

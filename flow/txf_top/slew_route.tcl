@@ -6,8 +6,8 @@ source flow/txf_top/hold_delay.tcl
 load_stage 8_post.odb
 set block [ord::get_db_block]
 
-# A last slew pass on the extraction of the routed and swapped top, with only the touched nets
-# routed again. The ECO stage's second pass judges its nets on a global route (250 ps at SS), and
+# The tap chains set again to the tap-skew target's limits, then a last slew pass on the extraction
+# of the routed and swapped top, with only the touched nets routed again. The ECO stage's second pass judges its nets on a global route (250 ps at SS), and
 # its detailed route of every net then took 13 pins on six nets of the north band to 0.32 to
 # 0.36 ns at SS, against the 0.32 ns limit (runs/release_4.rst). Those nets carry 43 to 61 fF and
 # 4.4 to 6.1 kohm of wire, so a larger driver gains little; eco_slew_repair splits them with a
@@ -26,14 +26,23 @@ global_route -start_incremental -allow_congestion
 
 set known [dict create]
 set placed [dict create]
+set known_names [dict create]
 foreach inst [$block getInsts] {
   dict set known $inst [[$inst getMaster] getName]
   dict set placed $inst [list [$inst getLocation] [$inst getOrient]]
+  dict set known_names $inst [$inst getName]
 }
 set nets_before [dict create]
+set net_names [dict create]
 foreach net [$block getNets] {
   dict set nets_before $net [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  dict set net_names $net [$net getName]
 }
+
+# the tap chains first, since the hold repair below works on the clock they give
+# (flow/txf_top/slew_taps.tcl)
+set slew_tap_spef $out/8_post_before.spef
+source flow/txf_top/slew_taps.tcl
 
 # A net split into several groups keeps its driver, which then drives every group's buffer. Where
 # a group lies far from the driver, a buffer at the group's centre leaves the driver's wire as long
@@ -112,6 +121,19 @@ set slew_message [eco_slew_repair 290 8_slew_repair]
 # to -9.1 ps after the route (runs/release_9.rst). Delay cells with 5 ps of margin here, each with
 # twice its delay and 10 ps of room in setup at SS; only their nets are routed again.
 set final_hold_cells [hold_delay_repair 5 5 4 final_hold_delay 2 10]
+# A cell or net made here can take the handle of one removed here (the chain code removes cells and
+# nets): such a handle counts as new, so that its cell is legalized and its nets routed.
+foreach inst [$block getInsts] {
+  if {[dict exists $known_names $inst] && [dict get $known_names $inst] ne [$inst getName]} {
+    dict unset known $inst
+    dict unset placed $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[dict exists $net_names $net] && [dict get $net_names $net] ne [$net getName]} {
+    dict unset nets_before $net
+  }
+}
 legalize_changed $known
 set reoriented [row_orient_repair]
 
@@ -157,7 +179,7 @@ puts $report $slew_message
 puts $report "hold delay cells $final_hold_cells"
 puts $report "group buffers set halfway to their driver $eco_slew_halfway"
 puts $report "cells set to their row's orientation [llength $reoriented]: [join $reoriented {, }]"
-puts $report "cells added [expr {[llength [$block getInsts]] - [dict size $known]}], nets routed again [dict size $touched], wires removed $destroyed"
+puts $report "cells added [llength [lmap inst [$block getInsts] {expr {[dict exists $known $inst] ? [continue] : $inst}}]], nets routed again [dict size $touched], wires removed $destroyed"
 close $report
 
 # the routed result on its own extraction, written after the database, since extraction drops the

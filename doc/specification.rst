@@ -427,14 +427,17 @@ plus the partition's port-register insertion, which the partition's timing
 view at SS gives. The column's other registers then lie a few picoseconds from
 their partition's registers. The west block's registers hang on the first tap
 with a chain of their own. The chains are set at SS and checked at FF, first
-on the placement estimate after the tree and again on the extraction of the
-first detailed route, before the ECO stage's repairs. Routed, the partition
+on the placement estimate after the tree, again on the extraction of the
+first detailed route, before the ECO stage's repairs, and a last time in the
+last stage, on the extraction of the ECO stage's route of every net, by the
+tap-skew target's own measure. Routed, the partition
 pins spread by about 34 ps with the taps over the middle of the strip latest,
 which the placement estimate does not show.
 
 Every clock buffer, repeater, chain cell and local tree at both levels is an
-SLVT cell, except the partition's port-register trim buffers, which are chosen
-among LVT and RVT buffers. Repair never uses SLVT, so those cells are the clock's alone. The
+SLVT cell, except the partition's port-register trim buffers and the first
+cell of each of the top's tap chains, which are chosen among LVT and RVT (and,
+for a chain's first cell, SLVT) buffers. Repair never uses SLVT, so those cells are the clock's alone. The
 partition's tree with LVT buffers reached its latest sink at 324.4 ps at SS and
 its registers at 304.0 ps on average in the flow's report, and with SLVT at
 288.6 ps and 266.5 ps, both counted with the pin's driving cell
@@ -736,7 +739,15 @@ The top is routed in five stages after the tree, each with a database of its own
   310 ps at SS to SLVT. Extraction drops the detailed router's patches from the
   database in memory, so the swaps are applied to the routed database read again,
   and that copy is the stage's result.
-- Last stage (``8_slew``) on the same extraction: a net with a pin over 290 ps
+- Last stage (``8_slew``) on the same extraction: first the tap chains are set
+  again, by the tap-skew target's own measure, since the ECO stage's route of
+  every net moves the outer columns' clocks after that stage has set them. Each
+  column's chain takes the change of delay nearest zero that holds its
+  registers within 20 ps of its partition's and its port registers within
+  10 ps of the port target at SS and at FF, with 2.5 ps to spare at each edge
+  (whole BUFx4 cells, then the first cell's size and threshold), and a column
+  that leaves a path into its registers under 3 ps of setup at SS takes back
+  the shortfall where its chain allows. Then a net with a pin over 290 ps
   at SS or FF gets a larger driver, or its pins split into groups of at most ten
   pins and 50 um, each with a buffer at its centre, or halfway to the driver where
   the group lies more than 50 um from it; then hold repair with delay cells at

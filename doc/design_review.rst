@@ -285,10 +285,10 @@ release 1.1 (runs/release_5.rst).
        within 10 ps of one common arrival, the mean of the partitions' port
        registers, and the partition's port registers within 10 ps of each
        other.
-     - The top's clocks check passes in runs/release_5.rst, with port skew
-       at SS of 12.8 ps in func and 31.2 ps in shift. The tap-skew check,
-       which holds the top's registers to these windows, misses 22 targets
-       at SS and 2 at FF in the same run and stays open (see R15). The
+     - The top's clocks check passes in runs/release_13.rst, with port skew
+       at SS of 8.3 ps in func and 9.4 ps in shift. The tap-skew check,
+       which holds the top's registers to these windows, misses 18 targets
+       at SS and none at FF in the same run and stays open (see R15). The
        partition's port skew is 23.3 ps at SS in its sign-off in
        runs/release_6.rst. Its port registers lie 20.4 ps apart at SS in
        release_5 and 15.6 ps apart in release_6 (``make target-insertion``),
@@ -305,15 +305,16 @@ release 1.1 (runs/release_5.rst).
        timing views at SS and is checked at FF. The 200 ps stays the target.
        The reach of one cycle is derived again with the derate on the
        unshared clock taken out.
-     - The top's sign-off and flat timing in runs/release_12.rst, which pass
-       across the slice-to-partition ports. Sign-off reads setup +10.3 ps at
-       SS and hold +7.2 ps at FF. Flat timing reads setup +15.5 ps at SS and
-       hold at FF +10.2 ps in func and in shift, and +14.8, +10.2 and +10.2 ps
+     - The top's sign-off and flat timing in runs/release_13.rst, which pass
+       across the slice-to-partition ports. Sign-off reads setup +6.2 ps at
+       SS and hold +10.1 ps at FF. Flat timing reads setup +6.8 ps at SS and
+       hold at FF +10.2 ps in func and in shift, and +6.8, +10.2 and +10.2 ps
        with the late change. Two misses stay open in the same run.
        The partition's insertion is 250.3 ps from its pin at SS against
-       200 ps. The tap-skew check on the routed top misses 25 targets at SS,
+       200 ps. The tap-skew check on the routed top misses 18 targets at SS,
        16 of them the 400 ps budget of the partition pins and local heads
-       (reached at 409.7 to 427.6 ps), and none at FF.
+       (reached at 409.7 to 427.6 ps) and 2 the registers of columns 6 and
+       7, and none at FF.
    * - R16
      - low
      - A die sized for 53% of the routed area reads about 49% at placement,

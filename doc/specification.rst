@@ -744,10 +744,13 @@ The top is routed in five stages after the tree, each with a database of its own
   every net moves the outer columns' clocks after that stage has set them. Each
   column's chain takes the change of delay nearest zero that holds its
   registers within 20 ps of its partition's and its port registers within
-  10 ps of the port target at SS and at FF, with 2.5 ps to spare at each edge
-  (whole BUFx4 cells, then the first cell's size and threshold), and a column
-  that leaves a path into its registers under 3 ps of setup at SS takes back
-  the shortfall where its chain allows. Then a net with a pin over 290 ps
+  10 ps of the port target at SS and at FF, with 2.5 ps to spare at each edge;
+  where no change holds them all, the choice misses the fewest, a miss at FF
+  counting twice one at SS. The chain is changed inside its stack of cells
+  beside the tap (whole BUFx4 cells, then the size and threshold of two
+  cells), never on the tap net or the head's net, whose routes are long. A
+  path left under 5 ps of setup at SS takes the shortfall back from the
+  column of its endpoint or its startpoint. Then a net with a pin over 290 ps
   at SS or FF gets a larger driver, or its pins split into groups of at most ten
   pins and 50 um, each with a buffer at its centre, or halfway to the driver where
   the group lies more than 50 um from it; then hold repair with delay cells at

@@ -99,3 +99,5 @@ release_9,all four,"clean-checkout make signoff SIGNOFF_ARGS=--record at a359657
 txf_top_grt_10,txf_top,global route from release_11's tree stage with the clock nets above the leaves on M6-M7 (trial),-0.0501,-0.2091,-0.0204,0,,5408.9,3cf8d2e,partition pins 390.3-404.7 ps at SS against 430.6-446.6 with M4-M7 (trunk on M4); 0 overflow; setup -50.1 ps (west block to column 3) against -31.1
 release_12,all four,"clean-checkout make signoff SIGNOFF_ARGS=--record at f734f5f, continued from the top's 8_slew at 945611a",0.0103,0.0,0.0072,0,0,5548.3,945611a,"SIGNOFF PASS at txf_sc (+45.4/+9.2 ps), txf_sc_eco (+38.1/+9.8 ps), txf_top and txf_top_eco (+10.3 ps at SS, +7.2 and +7.7 ps at FF); flat timing setup +15.5 ps at SS and hold +10.2 ps at FF; partition pins 409.7-427.6 ps at SS; longest hop 388.1 um; tap skew 25 misses at SS and none at FF; at f734f5f the last stage left one slew at 409.8 ps and one cell in a row of the other orientation (PSM-0069 in 9_final)"
 txf_top_taps_probe_1,txf_top,ECO stage's chain code on release_12's last-stage extraction (probe; no legalization or route),0.0036,0.0,0.0101,,,,945611a,chain errors from up to -35.0 ps (west) to within 5.2 ps; one chain cell fewer in column 0 and the west block; setup at SS +10.3 to +3.6 ps and hold at FF +7.2 to +10.1 ps with new nets counted as no wire; column 1 (+20.8 ps in the tap-skew check) unchanged
+release_13_first,txf_top,"make signoff in release_12's build at d0d22bc, stopped in the top's views after 9_final",-0.0032,-0.0032,0.0101,0,,5547.8,d0d22bc,"last stage's tap chains edited at their first cells, which rerouted the tap nets of columns 0 and west (pin 3.4 ps and registers 6.4 ps earlier than estimated); setup -3.2 ps at SS on the last stage's extraction (g_sc[0].u_slice.far_5[7] to g_sc[0].in_data[114]); tap skew on 8_slew 18 misses at SS"
+release_13,all four,"make signoff at 9a034aa in release_12's build, rebuilt from the top's 8_slew",0.0062,0.0,0.0101,0,0,5548.2,9a034aa,"SIGNOFF PASS at txf_sc (+45.4/+9.2 ps), txf_sc_eco (+38.1/+9.8 ps), txf_top and txf_top_eco (+6.2 ps at SS, +10.1 ps at FF); flat timing setup +6.8 ps at SS and hold +10.2 ps at FF; port skew 8.3 ps in func; partition pins 409.7-427.6 ps at SS; tap skew 18 misses at SS (16 pins and heads, columns 6 and 7) and none at FF"

@@ -35,35 +35,35 @@ txf_top,bench_latency_cycles,138
 txf_top,bench_sc_line_gbps,128
 txf_top,bench_window_end_ns,21371.5
 txf_top,bench_window_start_ns,8687
-txf_top,cell_area_um2,5548.3
+txf_top,cell_area_um2,5548.17
 txf_top,core_area_um2,81210.3
 txf_top,die_area_um2,82726.9
 txf_top,excepted_endpoints,582
 txf_top,exceptions,12
-txf_top,hold_slack_ns,0.007194
+txf_top,hold_slack_ns,0.010149
 txf_top,latency_spread_cycles,0
 txf_top,max_delays_ns,1
 txf_top,period_ns,1
-txf_top,power_mw,353.497
-txf_top,setup_slack_ns,0.010311
+txf_top,power_mw,353.489
+txf_top,setup_slack_ns,0.00623
 txf_top,synth_cells,18150
 txf_top,timed_endpoints,29078
-txf_top,wire_length_um,817507
+txf_top,wire_length_um,817510
 txf_top_eco,bench_latency_cycles,138
 txf_top_eco,bench_sc_line_gbps,128
 txf_top_eco,bench_window_end_ns,21371.5
 txf_top_eco,bench_window_start_ns,8687
-txf_top_eco,cell_area_um2,5548.3
+txf_top_eco,cell_area_um2,5548.17
 txf_top_eco,core_area_um2,81210.3
 txf_top_eco,die_area_um2,82726.9
 txf_top_eco,excepted_endpoints,582
 txf_top_eco,exceptions,12
-txf_top_eco,hold_slack_ns,0.007683
+txf_top_eco,hold_slack_ns,0.010149
 txf_top_eco,latency_spread_cycles,0
 txf_top_eco,max_delays_ns,1
 txf_top_eco,period_ns,1
-txf_top_eco,power_mw,353.962
-txf_top_eco,setup_slack_ns,0.010304
+txf_top_eco,power_mw,353.953
+txf_top_eco,setup_slack_ns,0.006225
 txf_top_eco,synth_cells,18150
 txf_top_eco,timed_endpoints,29078
-txf_top_eco,wire_length_um,817507
+txf_top_eco,wire_length_um,817510

@@ -10,45 +10,51 @@ crossbar, the superframe controller and the register file.
 
 ![txf_sc, routed](doc/images/txf_sc_routed.png)
 
-![txf_top, routed in the release 1.2 run (release_12) at commit 945611a: partitions outlined, the north band (drawn in two halves), channel repeaters and clock tree coloured by unit](doc/images/txf_top_routed.png)
+![txf_top, routed in the release 1.3 run (release_13) at commit 9a034aa: partitions outlined, the north band (drawn in two halves), channel repeaters and clock tree coloured by unit](doc/images/txf_top_routed.png)
 
 The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst`,
 `doc/integration.rst`). Runs and their records are in `runs/`.
 
 ## Status
 
-**Release 1.2 is commit 945611a** (runs/release_12.rst). Its run is a clean-checkout `make signoff`
-of f734f5f on an AMD EPYC with 15 cores, continued in the same build folder at 945611a from the top's
-last stage (`8_slew`), after that stage had left one pin over the slew limit and one cell on the wrong
-rails. 945611a changes only that stage's script (flow/txf_top/slew_route.tcl), so every earlier stage
-of both levels is what 945611a builds, but the run is no single-commit run from an empty folder. It
-gives **SIGNOFF PASS at txf_sc, txf_sc_eco, txf_top and txf_top_eco**, and flat timing passes in func
-and shift at SS and FF. The project's own scripts pass except the two listed misses, the partition's
-clock insertion and the top's tap skew (`signoff/pending`).
+**Release 1.3 is commit 9a034aa** (runs/release_13.rst). Its run is `make signoff` at 9a034aa in
+the build folder of release 1.2 (runs/release_12.rst: a clean-checkout run of f734f5f on an AMD EPYC
+with 15 cores, continued at 945611a from the top's last stage). 9a034aa changes against 945611a only
+the top's last stage (`8_slew`), which now sets the tap chains a last time on its own extraction, so
+the run rebuilt the top from that stage on and reused every earlier stage of both levels. Both
+partition levels and the top's stages up to `8_post` are therefore release_12's build of f734f5f,
+and the top's last and final stages, all four sign-off runs, the hand-off and the project's scripts
+are 9a034aa's; it is no single-commit run from an empty folder. It gives **SIGNOFF PASS at txf_sc,
+txf_sc_eco, txf_top and txf_top_eco**, and flat timing passes in func and shift at SS and FF. The
+project's own scripts pass except the two listed misses, the partition's clock insertion and the
+top's tap skew (`signoff/pending`).
 
-It is the first release that lays out the six-stage core reset synchronizer (a core reset of any
-width keeps `lane_take` and `irq` low, runs/txf_top_short_reset_1.rst), the hand-off SDC written per
-mode and corner after the extraction, the Liberty views with the derates in their check arcs and the
-0.87 derate of the views' early delays at the top (runs/txf_sc_views_1.rst). The top's flow changed
-with it: its global placement stops at an overflow of 0.12 (runs/txf_top_gpl_1.rst), the lane
-stations are held within four pitches of their lane registers after it (runs/txf_top_gpl_2.rst),
-the ECO and last stages repair hold with delay cells on data pins with a setup check after each round,
-the clock nets above the leaves run on M6 and M7 (runs/txf_top_grt_10.rst), and the last stage puts a
-split group's buffer halfway to a far driver and gives a cell its row's orientation
-(runs/release_12.rst).
+Release 1.2 (945611a) was the first release to lay out the six-stage core reset synchronizer (a core
+reset of any width keeps `lane_take` and `irq` low, runs/txf_top_short_reset_1.rst), the hand-off SDC
+written per mode and corner after the extraction, the Liberty views with the derates in their check
+arcs and the 0.87 derate of the views' early delays at the top (runs/txf_sc_views_1.rst). The top's
+flow changed with it: its global placement stops at an overflow of 0.12 (runs/txf_top_gpl_1.rst),
+the lane stations are held within four pitches of their lane registers after it
+(runs/txf_top_gpl_2.rst), the ECO and last stages repair hold with delay cells on data pins with a
+setup check after each round, the clock nets above the leaves run on M6 and M7
+(runs/txf_top_grt_10.rst), and the last stage puts a split group's buffer halfway to a far driver and
+gives a cell its row's orientation (runs/release_12.rst). Release 1.3 adds the last stage's tap
+chains (runs/release_13.rst): the tap-skew check's misses fall from 25 to 18 at SS, and stay at none
+at FF.
 
 - **txf_sc: SIGNOFF PASS**, 28 checks (setup +45.4 ps at SS, hold +9.2 ps at FF, 40.249 mW).
 - **txf_sc_eco: SIGNOFF PASS**, 29 checks (setup +38.1 ps, hold +9.8 ps).
-- **txf_top: SIGNOFF PASS**, 29 checks (setup +10.3 ps at SS, hold +7.2 ps at FF, no slew over the
-  limit, worst 0.289 ns at SS; port skew 14.7 ps in func; IR drop 1.78% VDD, 1.37% VSS).
-- **txf_top_eco: SIGNOFF PASS**, 30 checks, [frozen] among them (setup +10.3 ps, hold +7.7 ps).
-- **Flat timing passes**: setup +15.5 ps at SS; hold at FF +10.2 ps in func and in shift
-  (+14.8, +10.2 and +10.2 ps with the ECO partition).
+- **txf_top: SIGNOFF PASS**, 29 checks (setup +6.2 ps at SS, hold +10.1 ps at FF, no slew over the
+  limit, worst 0.289 ns at SS; port skew 8.3 ps in func; IR drop 1.78% VDD, 1.37% VSS).
+- **txf_top_eco: SIGNOFF PASS**, 30 checks, [frozen] among them (setup +6.2 ps, hold +10.1 ps).
+- **Flat timing passes**: setup +6.8 ps at SS; hold at FF +10.2 ps in func and in shift
+  (+6.8, +10.2 and +10.2 ps with the ECO partition).
 
 Every ECO script and patch in the tree (`eco/`, the ECO stages' scripts in `flow/txf_top/` and
-the last stage's repairs) runs in the build of 945611a; none is kept outside the build.
+the last stage's repairs) runs in the build of 9a034aa; none is kept outside the build.
 
-Release 1.1 (commit 42f9411, runs/release_5.rst) is the release before it; release 1.0 (commit
+Release 1.2 (commit 945611a, runs/release_12.rst) and release 1.1 (commit 42f9411,
+runs/release_5.rst) are the releases before it; release 1.0 (commit
 56216c0, runs/release_3.rst) did not sign off the top. The late change is a patch in `eco/` applied to
 a copy.
 
@@ -73,20 +79,20 @@ a copy.
 | partition port registers (review R14) | within 10 ps of each other | 15.6 ps at SS (**miss**) | `make target-insertion`, runs/release_12.rst, runs/txf_sc_port_clock_1.rst |
 | late change, txf_sc_eco | same limits, frozen cells held | SIGNOFF PASS; setup +38.1 ps, hold +9.8 ps | runs/release_12.rst, runs/txf_sc_eco_1.rst |
 | input port to partition port | at most 5 cycles | 3 cycles on every lane into every partition | `make target-latency`, runs/release_12.rst |
-| top clock to partition pins at SS | at most 400 ps | 409.7 to 427.6 ps on the flow's extraction (**miss**) | runs/release_12.rst (`reports/9_final.rpt`) |
-| top and port registers to their targets at SS and FF | within 20 ps and 10 ps | 25 misses at SS (16 of them the 400 ps budget above) and none at FF on the routed top (**miss**) | `make targets`, runs/release_12.rst |
+| top clock to partition pins at SS | at most 400 ps | 409.7 to 427.6 ps on the flow's extraction (**miss**) | runs/release_13.rst (`reports/9_final.rpt`) |
+| top and port registers to their targets at SS and FF | within 20 ps and 10 ps | 18 misses at SS (16 of them the 400 ps budget above, 2 the registers of columns 6 and 7) and none at FF on the routed top (**miss**) | `make targets`, runs/release_13.rst |
 | txf_top global route | no overflow, timing nearly met | no overflow; setup -50.1 ps at SS, hold -20.4 ps at FF | runs/txf_top_grt_10.rst, runs/release_12.rst |
-| txf_top detailed route | no violation | 0 after the ECO stage's and the last stage's routes; none in sign-off | runs/release_12.rst |
+| txf_top detailed route | no violation | 0 after the ECO stage's and the last stage's routes; none in sign-off | runs/release_12.rst, runs/release_13.rst |
 | longest lane hop | at most four pitches (375 um) | 388.1 um (**miss**) | runs/release_12.rst (`reports/8_grt_hops.rpt`) |
 | die | 765 x 102 um (plan) | 765.990 x 108.000 um (**miss**) | runs/txf_top_grt_9.rst |
-| txf_top floorplan check | every rule | passes | `make top-floorplan-check`, runs/release_12.rst |
-| txf_top setup at SS | 0 ps | +10.3 ps | runs/release_12.rst |
-| txf_top hold at FF | 0 ps | +7.2 ps | runs/release_12.rst |
-| txf_top slew and capacitance | within the limits | none over; worst slew 0.289 ns at SS, worst load 12.9 fF of 23.04 | runs/release_12.rst |
-| txf_top clocks, LVS, IR drop | pass | pass (port skew 14.7 ps in func, 21.3 ps in shift; IR 1.78% VDD, 1.37% VSS) | runs/release_12.rst |
-| txf_top DRC and routing | no class beyond a stock block's | none judged, no routing rule broken | runs/release_12.rst |
-| flat timing, func and shift at SS and FF | met | setup +15.5 ps at SS; hold at FF +10.2 ps in func and in shift; with the ECO partition +14.8, +10.2 and +10.2 ps | runs/release_12.rst |
-| cells, whole design | about 194,000 (estimate) | about 135,400 (8 x 12,726 placed + 33,570) | runs/release_12.rst |
+| txf_top floorplan check | every rule | passes | `make top-floorplan-check`, runs/release_13.rst |
+| txf_top setup at SS | 0 ps | +6.2 ps | runs/release_13.rst |
+| txf_top hold at FF | 0 ps | +10.1 ps | runs/release_13.rst |
+| txf_top slew and capacitance | within the limits | none over; worst slew 0.289 ns at SS, worst load 12.9 fF of 23.04 | runs/release_13.rst |
+| txf_top clocks, LVS, IR drop | pass | pass (port skew 8.3 ps in func, 9.4 ps in shift; IR 1.78% VDD, 1.37% VSS) | runs/release_13.rst |
+| txf_top DRC and routing | no class beyond a stock block's | none judged, no routing rule broken | runs/release_13.rst |
+| flat timing, func and shift at SS and FF | met | setup +6.8 ps at SS; hold at FF +10.2 ps in func and in shift; with the ECO partition +6.8, +10.2 and +10.2 ps | runs/release_13.rst |
+| cells, whole design | about 194,000 (estimate) | about 135,400 (8 x 12,726 placed + 33,568) | runs/release_13.rst |
 | SRAMs | 48 | 48 (32 regfiles, 16 parameter macros) | |
 
 ## Closed and open
@@ -104,17 +110,23 @@ Closed:
 - The late change: specification, reference model cases, `eco/` patches, the testbench on the patched
   RTL, and the ECO on the routed partition: SIGNOFF PASS in the clean-checkout run.
 - The top's revised floorplan, its global route without overflow and detailed route without
-  violations, and SIGNOFF PASS at txf_top and txf_top_eco in the release 1.2 run, with flat timing
-  passing in func and shift at SS and FF with either partition (runs/release_12.rst).
+  violations, and SIGNOFF PASS at txf_top and txf_top_eco in the release 1.3 run, with flat timing
+  passing in func and shift at SS and FF with either partition (runs/release_13.rst).
 - The short core reset: the six-stage synchronizer is laid out and signed off at every level in the
-  release 1.2 run.
+  release 1.2 and release 1.3 runs.
+- The top's tap chains are set a last time in the last stage, on its own extraction and to the
+  tap-skew check's own limits, inside each chain's stack so that the tap nets keep their routes, with
+  a setup floor of 5 ps at SS (flow/txf_top/slew_taps.tcl). In release 1.3 they brought columns 0, 1
+  and 2 and the west block within their windows (runs/release_13.rst); see the open tap-skew item
+  for columns 6 and 7.
 - The top's slews: the last stage splits or resizes the drivers of nets over 290 ps on the routed
   extraction and routes only the touched nets again; a split group far from its driver gets its
   buffer halfway along the wire (runs/txf_top_slew_1.rst, runs/release_12.rst).
 - Hold at the top: the ECO stage and the last stage repair hold with delay cells on the data pins
   between a path's startpoint and endpoint, the smallest cell that covers the shortfall with room in
-  setup, and a setup check after each round (flow/txf_top/hold_delay.tcl). In release 1.2 the ECO
-  stage placed 91 and the last stage 1, and no cell was made smaller or removed for setup.
+  setup, and a setup check after each round (flow/txf_top/hold_delay.tcl). In release 1.3 the ECO
+  stage (built in release_12) placed 91 and the last stage 1, and no cell was made smaller or removed
+  for setup.
 - The flow's timing of port paths equals sign-off's at the top (runs/txf_top_route_7.rst).
 - The partition bench holds the design's assertions off until its first reset ends, as the top
   bench does, and passes from random starts 1 to 16 (runs/txf_sc_bench_seeds_1.rst).
@@ -127,11 +139,11 @@ Closed:
   reference registers (`make handoff-sdc`), and the Liberty views carry the derates in their setup and
   hold arcs (`make flat-views`); the top derates the views' early delays by 0.87 (Integration notes,
   Timing views; runs/txf_sc_views_1.rst). The views and SDC of all four levels were built in
-  release_12, and both checks passed on them there.
+  release_13, and both checks passed on them there.
 - `make handoff` builds GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and the SDC
   of each mode for both levels, the per-partition port budgets from the floorplan, and the ECO
-  partition's database and views, in `build/handoff/` (built in the release 1.0, release_4, release 1.1
-  and release 1.2 runs).
+  partition's database and views, in `build/handoff/` (built in the release 1.0, release_4, release 1.1,
+  release 1.2 and release 1.3 runs).
 
 Open (rows of `signoff/pending` where they are misses of a check):
 
@@ -140,17 +152,15 @@ Open (rows of `signoff/pending` where they are misses of a check):
 - The top's clock reaches the partition pins at 409.7 to 427.6 ps at SS against 400 ps (422.4 to
   454.6 ps in release 1.1), and the partition's own insertion is 250.3 ps from its pin at its slowest
   sink against 200 ps (`clock_insertion`, `tap_skew`, three attempts each). On the routed top the
-  project's tap-skew check misses 25 targets at SS and none at FF (22 and 2 in release 1.1): 16 are
-  the pin and head arrivals over 400 ps, and 9 are registers: those of columns 0, 1, 6 and 7 and the
-  west block lie 20.8 to 35.0 ps after their partitions' on average (each within 20 ps wanted), and
-  the port registers of columns 0, 2, 6 and 7 reach 10.7 to 16.5 ps from the port arrival (within 10
-  wanted). The chains are set on the first detailed route's extraction, to within 0.8 ps; the ECO
-  stage then routes every net again, which moves the outer columns' registers 20 to 35 ps later
-  against their partitions (runs/release_12.rst). The count at SS is three over release 1.1's.
-  Setting the chains again in the last stage, on its own extraction and with a setup check, has not
-  been done; a probe of the ECO stage's chain code on the last stage's extraction brought its errors
-  from up to 35 ps to within 5.2 ps, left column 1 as it was, and took setup at SS from +10.3 to
-  +3.6 ps on an estimate without the new wires (runs/txf_top_taps_probe_1.rst).
+  project's tap-skew check misses 18 targets at SS and none at FF (22 and 2 in release 1.1, 25 and 0
+  in release 1.2): 16 are the pin and head arrivals over 400 ps, and 2 are the registers of columns 6
+  and 7, whose latest lie 8.5 and 7.8 ps beyond their partitions' 20 ps (runs/release_13.rst). Those
+  two columns sit under the earliest partition pins (410.3 and 409.7 ps against 427.6 ps in column 3),
+  so their partitions' registers are early against the one port arrival of all columns. None of the
+  chains that the last stage tried held both their registers at SS and their port registers at FF in
+  their windows; it keeps the port registers, since a miss at FF counts against a budget of 2.
+  Setting the chains costs setup at SS: +10.3 ps in release 1.2, +6.2 ps now, on a path from
+  column 2's tree into column 0's.
 - The partition's port registers spread over 15.6 ps at SS against the 10 ps of R14.
 - The longest lane hop is 388.1 um against the 375 um reach (436.4 um in release_9, 421.7 um in
   release_6), from the core reset synchronizer's output register `core_rst_n` to `source_rst_n`; the
@@ -162,14 +172,15 @@ Open (rows of `signoff/pending` where they are misses of a check):
   up to its global route, in a second run of each stage and in a second build from a clean clone
   (runs/txf_top_repeat_1.rst, runs/release_6.rst). Builds on Intel and AMD hosts gave the same
   figures in every report that both recorded (runs/release_7.rst), and the top's tree-stage database
-  was the same bytes in release_11 and release_12 (runs/release_12.rst). The top's stages from the
-  ECO stage's route on have not been built twice. The partition still runs `optimize_mirroring`,
+  was the same bytes in release_11 and release_12 (runs/release_12.rst). The partition still runs `optimize_mirroring`,
   which did not repeat at the top; its stages have repeated in every run so far.
-- Release_12 is no single-commit run from an empty folder: it was continued at 945611a from the
-  top's last stage (runs/release_12.rst).
+- Release_13 is no single-commit run from an empty folder: it is release_12's build (f734f5f,
+  continued at 945611a) continued at 9a034aa from the top's last stage (runs/release_13.rst). The
+  top's stages from the ECO stage's route on, the last stage's chain setting among them, have not been
+  built twice.
 - The ECO stage's tap chain code (flow/txf_top/eco_taps.tcl) places a new chain cell one row height
   from its head without the row's orientation, and the legalizer may leave it there; the last stage
-  gives such a cell its row's orientation (one cell in release_12). The chain code is not changed,
+  gives such a cell its row's orientation (one cell in release_12 and in release_13). The chain code is not changed,
   since that rebuilds the ECO stage and its route.
 - The partition views' clock-to-output arcs hold one, late, delay. The early side is covered by the
   0.87 derate; the late side of 87 symbol outputs and `scan_out` falls up to 17.3 ps short of the
@@ -186,8 +197,10 @@ Open (rows of `signoff/pending` where they are misses of a check):
   hold window and runs with `test_mode` at 1, found no difference for any of the five, so none has
   a new test (run record "Mutants of both levels: the survivors compared at the ports").
 
-The figures in the table come from the runs it names: release_12 (release 1.2, f734f5f continued
-at 945611a from the top's last stage), or, where named, the release 1.1 run at commit 42f9411
+The figures in the table come from the runs it names: release_13 (release 1.3, release_12's build
+continued at 9a034aa from the top's last stage; the partition's figures are the same to the last
+digit in release_12 and release_13), release_12 (release 1.2, f734f5f continued at 945611a), or,
+where named, the release 1.1 run at commit 42f9411
 (runs/release_5.rst), runs/release_4.rst at a0ca427, runs/release_3.rst (release 1.0, 56216c0) and
 earlier runs.
 

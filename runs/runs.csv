@@ -34,7 +34,7 @@ txf_top_signoff_probe_1,txf_top,routed probe (extracted),-0.5360,-141.426,-0.092
 txf_top_route_2,txf_top,routed (extracted) and signoff subset,-0.6397,-55.269,-0.1729,,6,4381.4,dc89c81,twenty detailed-route iterations; threshold ECO 3056 cells to LVT; signoff --only logic layout timing lvs: electrical slack lvs ir routing fail; flat func SS -1.005 ns
 txf_top_signoff_1,txf_top,whole signoff run (routed top of txf_top_route_2),-0.6397,-55.269,-0.1298,,6,4381.4,5214f0f,SIGNOFF FAIL in 17 min 45 s: gatesim (bench fixed in 3f39b0d) electrical slack clocks ir lvs routing drc fail; routing and GDS markers traced to patches dropped by the ECO stage (fixed in fd28fd6)
 txf_top_grt_7a,txf_top,global route (probe),-0.6501,-46.848,-0.1421,455,,4374.4,5214f0f,register tree with -distance_between_buffers 50: no better
-txf_top_grt_7b,txf_top,global route (probe),-0.5483,-48.839,-0.2770,5134,,4987.7,5214f0f,as 7a and signal wires estimated at 1.5 times their RC for repair: 2600 more buffers, overflow 5134; clock spread +302 ps
+txf_top_grt_7b,txf_top,global route (probe),-0.5483,-48.839,-0.2770,5134,,4987.7,5214f0f,"as 7a and signal wires estimated at 1.5 times their RC for repair: 2600 more buffers, overflow 5134; clock spread +302 ps"
 txf_top_grt_7c,txf_top,global route (probe),-0.4716,-65.743,-0.1072,436,,4383.9,5214f0f,register tree root of its own ahead of the balance delays: clock spread +115 ps against +171; taken into the flow (52abbd9)
 txf_top_grt_7d,txf_top,global route (probe),-0.7337,-62.485,-0.2673,9581,,5027.6,52abbd9,as 7c and repair_design with a slew margin of 50% and a capacitance margin of 30%: 5200 more buffers; clock spread +347 ps
 txf_top_route_3_grt,txf_top,global route,-0.5264,-82.984,-0.1420,424,,4383.7,e9ee354,grid without M5 over the partitions; register tree root of its own; balance delays a row apart
@@ -54,7 +54,7 @@ txf_top_grt_8f,txf_top,global route (probe),-0.2824,-28.118,-0.0789,1412,,,dc131
 txf_sc_eco_bench_1,txf_sc_eco,bench (patched RTL),,,,,,,,15 of 15 runs pass after three bench values follow AM_LEN; latency 138 in every format; 128.0 Gb/s
 txf_sc_eco_1,txf_sc_eco,sign-off (whole),0.02853,0.0,0.00989,,0,1920.2,b2336af,SIGNOFF PASS 29 checks; 131 register inputs changed by proof; 374 new cells 25 spares 17 buffers; none moved or removed; 1075 nets rerouted
 txf_sc_signoff_7,txf_sc,whole signoff run (74 um outline),0.0343,0.0,0.0095,0,0,1874.9,4716b98,SIGNOFF PASS: 28 checks in 642 s; record written; IR 0.79%; channels 11.90 um
-txf_sc_eco_2,txf_sc_eco,whole signoff run (ECO on the partition of 4716b98),0.0330,0.0,0.0093,,0,1915.0,4716b98,SIGNOFF PASS: 29 checks in 875 s; 374 new cells, 25 spares, 17 buffers; no net renamed
+txf_sc_eco_2,txf_sc_eco,whole signoff run (ECO on the partition of 4716b98),0.0330,0.0,0.0093,,0,1915.0,4716b98,"SIGNOFF PASS: 29 checks in 875 s; 374 new cells, 25 spares, 17 buffers; no net renamed"
 txf_top_grt_9a,txf_top,global route (probe),-1.3313,-264.853,-0.4564,93041,,5519.0,19e6725,lane words at one row through every channel with a 22 um band; global routing broke down
 txf_top_grt_9b,txf_top,global route (probe),-0.1210,-13.805,-0.0728,0,,5461.7,19e6725,as 9a with a 28 um band (die 108 um); no overflow; clock rules taken off in global route
 txf_top_grt_9c,txf_top,global route (probe),-0.2394,-19.493,0.0092,0,,5471.1,19e6725,as 9b with the trunk's rule kept and the core reset synchronizer at the middle

@@ -158,7 +158,8 @@ Open (rows of `signoff/pending` where they are misses of a check):
   two columns sit under the earliest partition pins (410.3 and 409.7 ps against 427.6 ps in column 3),
   so their partitions' registers are early against the one port arrival of all columns. None of the
   chains that the last stage tried held both their registers at SS and their port registers at FF in
-  their windows; it keeps the port registers, since a miss at FF counts against a budget of 2.
+  their windows; it keeps the port registers, and counts a miss at FF twice one at SS, since at FF
+  release 1.1 stated 2 misses and at SS 22, of which the pins and heads take 16.
   Setting the chains costs setup at SS: +10.3 ps in release 1.2, +6.2 ps now, on a path from
   column 2's tree into column 0's.
 - The partition's port registers spread over 15.6 ps at SS against the 10 ps of R14.
